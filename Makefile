@@ -20,7 +20,7 @@ export RTL_LIST := $(OUT)/synth/rtl.list
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -c
 
-.PHONY: all kit synth floorplan pdn scan place cts check-withdrawn clean-flow FORCE
+.PHONY: all kit synth floorplan pdn scan place check-withdrawn clean-flow FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stage keeps a hash of its
@@ -90,18 +90,12 @@ $(OUT)/place/$(DESIGN).odb: $(OUT)/place/inputs.sha256 $(OUT)/scan/$(DESIGN).odb
 	$$PYTHON_EXE flow/layout_image.py $(OUT)/place/$(DESIGN).def $(KIT)/lef $(OUT)/place/$(DESIGN).png \
 	  $(notdir $(wildcard $(KIT)/lef/asap7sc7p5t_28_*.lef)) fakeram7_128x64.lef fakeram7_64x256.lef fakeram_32x46.lef
 
-# clock tree, with the macros on the register tree, then setup and hold repair at both corners
-cts: $(OUT)/cts/$(DESIGN).odb
-$(OUT)/cts/inputs.sha256: FORCE $(OUT)/place/inputs.sha256
-	$(call inputs_hash,flow/cts.tcl flow/load.tcl flow/settings.tcl flow/settings/cts.tcl $(SDC) $(OUT)/place/inputs.sha256)
-$(OUT)/cts/$(DESIGN).odb: $(OUT)/cts/inputs.sha256 $(OUT)/place/$(DESIGN).odb
-	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
-
 check-withdrawn:
 	scripts/check_withdrawn_macro.sh $(OUT)
 
 clean-flow:
-	rm -rf $(OUT)/synth $(OUT)/floorplan $(OUT)/pdn $(OUT)/scan $(OUT)/place $(OUT)/cts
+	rm -rf $(OUT)/synth $(OUT)/floorplan $(OUT)/pdn $(OUT)/scan $(OUT)/place $(OUT)/cts $(OUT)/route $(OUT)/eco \
+	  $(OUT)/final $(OUT)/views
 
 FORCE:
 

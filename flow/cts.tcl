@@ -2,105 +2,294 @@ source flow/settings.tcl
 source flow/settings/cts.tcl
 set corners {SS FF}
 source flow/load.tcl
+source flow/reports.tcl
+source flow/clock.tcl
 read_stage $out/place/$design.odb
 set_parasitics
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 file mkdir $out/cts
 
-# The tree builder would give the macros a tree of their own, clocked far from their registers.
-# Their clock pins leave it here and join the register tree once it is built.
-set macro_pins {}
+# macro clock pins off the tree builder
+set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend macro_pins [list $pin [$pin getNet]]
-    $pin disconnect
+    lappend macros $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+puts "cts: [llength $macros] macro clock pins taken off the tree"
+
+# Every clock gate becomes a leaf of the tree. A gate with more than gate_fanout registers, or
+# with registers spread over more than gate_span, is cloned, and its registers are shared out
+# among the clones by halving the group along its longer side.
+proc share_out {items fanout span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] < 2 || ([llength $items] <= $fanout && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set cut [expr {[llength $items] / 2}]
+  return [concat [share_out [lrange $items 0 [expr {$cut - 1}]] $fanout $span] \
+    [share_out [lrange $items $cut end] $fanout $span]]
+}
+
+set gate_master [$db findMaster $gate_cell]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set index 0
+  foreach group [share_out $loads $gate_fanout [expr {$gate_span * $dbu}]] {
+    if {$index == 0} {
+      set instance $gate
+      set net $gated
+    } else {
+      set instance [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$instance findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+      $net setSigType CLOCK
+      [$instance findITerm GCLK] connect $net
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    set xs [lmap load $group {lindex $load 0}]
+    set ys [lmap load $group {lindex $load 1}]
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    $instance setLocation $x $y
+    $instance setPlacementStatus PLACED
+    incr index
+  }
+  $gate swapMaster $gate_master
+}
+puts "cts: [llength $gates] clock gates, $clones clones"
+
+# A gate put at the centre of registers on both sides of a macro lands on the macro, and
+# legalization then moved it next to one side, 40 to 67 um from the other (clock slew up to
+# 103 ps at TT). The gates are legalized here, so that the tree builder and the check below see
+# where they are.
+detailed_placement
+set far_loads 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_span * $dbu} {
+      incr far_loads
+    }
+  }
+}
+puts "cts: $far_loads gated registers farther than $gate_span um from their gate"
+
+# Regions: the gates and the few free registers on the core clock are shared out by location
+# into regions of at most region_sinks sinks within region_span. Each region gets a driver at its
+# centre and a tree of its own, and the builder joins the drivers to the clock port. A single
+# tree over the whole core detours around the window banks, and its branches came out up to
+# 150 ps apart.
+set core_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+}
+set region_master [$db findMaster $root_buffer]
+set regions {}
+foreach group [share_out $sinks $region_sinks [expr {$region_span * $dbu}]] {
+  set index [llength $regions]
+  set driver [odb::dbInst_create $block $region_master clk_region_driver_$index]
+  set net [odb::dbNet_create $block clk_region_$index]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $core_net
+  [$driver findITerm Y] connect $net
+  foreach sink $group {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set xs [lmap sink $group {lindex $sink 0}]
+  set ys [lmap sink $group {lindex $sink 1}]
+  $driver setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $driver setPlacementStatus PLACED
+  lappend regions [list $driver [lmap sink $group {lindex $sink 2}]]
+}
+puts "cts: [llength $regions] regions on the core clock"
+
+# the trees, from the two clock ports and the regions, so that the builder stops at the gates
+repair_clock_inverters
+set roots [concat [list [$core_net getName] [[[$block findBTerm ctl_clk] getNet] getName]] \
+  [lmap region $regions {[[[lindex $region 0] findITerm Y] getNet] getName}]]
+clock_tree_synthesis -clk_nets $roots -root_buf $root_buffer -buf_list $tree_buffers \
+  -no_insertion_delay -dont_use_dummy_load -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_register_arrivals "after the tree builder"
+
+# regions balanced on the latest one
+set branches [lmap region $regions {lindex $region 0}]
+set balance_buffers [balance_regions $branches]
+report_register_arrivals "after balancing"
+
+# control tree to the core tree's mean, and the registers free of gates to the mean of each
+set delays [balance_control]
+set register_delays 0
+foreach clock {clk ctl_clk} {
+  incr register_delays [balance_free_registers $clock]
+}
+
+# Macros on the core tree. Each macro gets a buffer beside its clock pin, fed from the point of
+# a region's tree above the gates whose arrival, with that buffer, is macro_clock_lead ahead of
+# the mean register arrival. A far tap costs tap_weight ps a micron, for its wire. The trunk
+# above the region drivers is left alone, since a tap there would load a long net.
+set taps {}
+set front [lmap region $regions {[[lindex $region 0] findITerm Y] getNet}]
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    lappend taps [list $x $y $arrival $net]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend front [[$inst findITerm Y] getNet]
+    }
   }
 }
 
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
-
-# buffers of the ungated tree below a root net that drive clock pins of registers
-proc leaf_buffers {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
-            && [$driver getInst] ni $leaves} {
-          lappend leaves [$driver getInst]
-        }
-      }
+proc best_tap {taps x y target weight} {
+  global dbu
+  set best {}
+  set best_cost 1e18
+  foreach tap $taps {
+    lassign $tap tap_x tap_y arrival net
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $target) + $weight * $distance}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
     }
   }
-  return $leaves
+  return $best
 }
 
-# each macro on the input net of a buffer some levels above the registers nearest it, so that it is
-# clocked ahead of the register arrival
-foreach entry $macro_pins {
-  lassign $entry pin root
-  lassign [[$pin getInst] getLocation] macro_x macro_y
-  set best ""
-  set best_distance 1e30
-  foreach leaf [leaf_buffers $root] {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set net $root
-  if {$best ne ""} {
-    set net [[$best findITerm A] getNet]
-    for {set level 1} {$level < $macro_clock_levels} {incr level} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-  }
+set buffer_master [$db findMaster $macro_clock_buffer]
+set target [expr {[register_mean clk] - $macro_clock_lead}]
+set hookups {}
+set index 0
+foreach macro $macros {
+  set pin [$macro findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$macro getBBox]
+  set outside [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -2 * $dbu : $dbu / 2}]
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  $buffer setLocation [expr {$pin_x + $outside}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   $pin connect $net
+  lappend hookups [list $macro $buffer]
+  incr index
+}
+detailed_placement
+
+# Each buffer is fed from its best tap four times: first with a guessed delay for the buffer and
+# its wire, then with the delay measured on the previous choice, less the lead still missing,
+# which also covers the load that the buffers add to their taps.
+set missing {}
+foreach hookup $hookups {
+  lassign $hookup macro buffer
+  lassign [[$buffer findITerm A] getAvgXY] found x y
+  set tap [best_tap $taps $x $y [expr {$target - 20.0}] $tap_weight]
+  [$buffer findITerm A] connect [lindex $tap 3]
+  dict set missing $macro 0.0
+}
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  set mean [register_mean clk]
+  foreach hookup $hookups {
+    lassign $hookup macro buffer
+    set arrival [get_property [get_pins "[$macro getName]/clk"] arrival_max_rise]
+    set input [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]
+    dict set missing $macro [expr {[dict get $missing $macro] + $macro_clock_lead - ($mean - $arrival)}]
+    set target [expr {$mean - $macro_clock_lead - [dict get $missing $macro] - ($arrival - $input)}]
+    lassign [[$buffer findITerm A] getAvgXY] found x y
+    set tap [best_tap $taps $x $y $target $tap_weight]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $tap 3]
+  }
 }
 
-# constraints again, now with propagated clocks and port budgets from the tree's mean arrival
+detailed_placement
+estimate_parasitics -placement
+report_register_arrivals "after legalization"
+report_macro_leads $out/cts/macro_clock.rpt
+report_cts -out_file $out/cts/cts.rpt
+report_clock_skew -setup -digits 1 > $out/cts/skew.rpt
+report_clock_skew -hold -digits 1 >> $out/cts/skew.rpt
+report_clock_latency -digits 1 > $out/cts/latency.rpt
+
+# Port budgets count from the built tree, so the constraints are read again, and the scan
+# enable is left free as in every flow stage.
 set ::clock_tree_built 1
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-report_clock_latency -include_internal_latency > $out/cts/latency.rpt
+report_timing_summary "before repair" $out/cts/summary_before_repair.txt
 
-# setup first, then hold at both corners, with the kit's delay cells freed for it
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells $hold_buffers]
-repair_timing -hold -hold_margin $hold_margin
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+set before_hold [llength [$block getInsts]]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+set_dont_use [get_lib_cells $hold_cells]
+set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
+puts "cts: $hold_buffers hold buffers"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 write_db $out/cts/$design.odb
+write_verilog $out/cts/$design.v
 
-foreach corner {ss ff} {
-  report_checks -corner $corner -path_delay max -group_path_count 5 -digits 1 > $out/cts/setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > $out/cts/hold_$corner.rpt
-}
-report_clock_skew > $out/cts/skew.rpt
+# reports
+report_path_classes $out/cts/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/cts/electrical.rpt
-report_worst_slack -max -digits 1 > $out/cts/summary.txt
-report_worst_slack -min -digits 1 >> $out/cts/summary.txt
+report_macro_leads $out/cts/macro_clock.rpt
+report_timing_summary "after repair" $out/cts/summary.txt [list hold_buffers $hold_buffers \
+  clock_gate_clones $clones balance_buffers $balance_buffers control_delay_buffers $delays \
+  register_delay_buffers $register_delays]

@@ -174,7 +174,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
   if {![$inst isPlaced]} {
@@ -188,10 +188,21 @@ judge placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] instances un
 # before routing, so a placed figure above 58% leaves too little room. Below 47%
 # the cells are a quarter smaller than the outline was sized for, which lengthens
 # the lanes' wires to the far banks: recompute the outline.
+# On a routed database the tree and the repairs are in, so its band ends 10 points higher.
+# Fillers are left out.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set band_high [expr {$routed ? 68.0 : 58.0}]
 set core_um2 [expr {$core_area / double($dbu) / $dbu}]
 set utilisation_pct [expr {100.0 * ($cell_area + $macro_area) / $core_um2}]
-judge utilization [expr {$utilisation_pct >= 47.0 && $utilisation_pct <= 58.0}] \
-  [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), band 47%% to 58%%" $utilisation_pct $core_um2 $cell_area $macro_area]
+judge utilization [expr {$utilisation_pct >= 47.0 && $utilisation_pct <= $band_high}] \
+  [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), band 47%% to %.0f%%%s" $utilisation_pct $core_um2 \
+    $cell_area $macro_area $band_high [expr {$routed ? ", routed" : ""}]]
 
 # macro counts, orientation and legality
 set expected {fakeram7_128x64 19 fakeram7_64x256 4 fakeram_32x46 1}

@@ -1,11 +1,30 @@
-set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_cluster_size 24
-set cts_cluster_diameter 40
+# Clock gates: split by location above this many registers or this span (um), all of one size.
+# The DC sizes drive harder but need 35 ps more setup on the enable.
+set gate_fanout 20
+set gate_span 30
+set gate_cell ICGx5_ASAP7_75t_L
 
-# the macros join the register tree this many buffer levels above the registers nearest them
-set macro_clock_levels 2
+# tree
+set root_buffer BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# regions of the core tree, each with a driver and a tree of its own: at most this many gates and
+# free registers, within this span (um)
+set region_sinks 24
+set region_span 60
+
+# delay lines: control tree and branch balancing
+set delay_buffer BUFx4_ASAP7_75t_L
+
+# macros: clock lead on the mean register arrival at the slow corner
+set macro_clock_lead 40
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set tap_weight 0.3
+
+# repair, both corners
+set setup_margin 10
 set hold_margin 10
-set setup_margin 5
-set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# The kit's delay cells, barred elsewhere with the other *xp* cells, fix hold with about half the
+# cells that buffers need.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

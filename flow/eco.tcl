@@ -1,0 +1,112 @@
+source flow/settings.tcl
+source flow/settings/route.tcl
+set corners {SS FF}
+source flow/load.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+read_stage $out/route/$design.odb
+set_parasitics
+set block [ord::get_db_block]
+file mkdir $out/eco
+
+# timing from the routed parasitics, read for each corner
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/route/$design.spef
+}
+report_timing_summary "before the ECO" $out/eco/summary_before.txt
+
+# slew, capacitance, setup and hold on the routed parasitics, with the global routes kept open
+# for the nets that change
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+set_dont_use [get_lib_cells $hold_cells]
+
+# Cells that the repair left as they were are locked, so that detailed placement moves only what
+# it added or resized.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose pins changed, or that reach a new, resized or moved cell, lose their wires and are
+# routed again.
+set reroute {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set reroute $name $net
+  }
+}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file $out/eco/congestion.rpt
+puts "eco: [llength $touched] cells added or resized, $rerouted nets to route again"
+if {$rerouted} {
+  detailed_route -droute_end_iter $route_iterations \
+    -output_drc $out/eco/drc.rpt -verbose 1
+}
+check_antennas -report_file $out/eco/antenna.rpt
+
+write_db $out/eco/$design.odb
+write_def $out/eco/$design.def
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $out/eco/$design.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/eco/$design.spef
+}
+set violations 0
+if {[file exists $out/eco/drc.rpt]} {
+  set channel [open $out/eco/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+report_path_classes $out/eco/paths.rpt
+report_timing_summary "after the ECO" $out/eco/summary.txt [list eco_cells [llength $touched] \
+  drc_violations $violations]

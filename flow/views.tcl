@@ -1,0 +1,116 @@
+source flow/settings.tcl
+set view $::env(VIEW)
+set corners [expr {$view eq "liberty" ? [list $::env(VIEW_CORNER)] : {SS}}]
+source flow/load.tcl
+set ::clock_tree_built 1
+file mkdir $out/views
+
+# The abstract's obstructions fill the bounding box on every layer. This block is L-shaped, so
+# each of them is cut down to the rectangles of the die polygon, which leaves the notch free for
+# its neighbour. The kit's technology LEF has no OVERLAP layer to draw the outline on.
+proc die_rectangles {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set points [[$block getDieAreaPolygon] getPoints]
+  set corners {}
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    lappend corners [list [$point x] [$point y]]
+  }
+  set xs [lsort -integer -unique [lmap corner $corners {lindex $corner 0}]]
+  set ys [lsort -integer -unique [lmap corner $corners {lindex $corner 1}]]
+  set rectangles {}
+  foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+    set start ""
+    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+      set inside [point_inside $corners [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+      if {$inside && $start eq ""} {
+        set start $x0
+      }
+      if {!$inside && $start ne ""} {
+        lappend rectangles [list $start $y0 $x0 $y1]
+        set start ""
+      }
+    }
+    if {$start ne ""} {
+      lappend rectangles [list $start $y0 [lindex $xs end] $y1]
+    }
+  }
+  return [list [lmap rectangle $rectangles {lmap value $rectangle {expr {$value / double($dbu)}}}] $dbu]
+}
+
+proc point_inside {corners x y} {
+  set inside 0
+  set count [llength $corners]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $corners $index] x0 y0
+    lassign [lindex $corners [expr {($index + 1) % $count}]] x1 y1
+    if {($y0 > $y) != ($y1 > $y) && $x < $x0 + ($y - $y0) * ($x1 - $x0) / double($y1 - $y0)} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+
+proc lshape_abstract {source target} {
+  lassign [die_rectangles] rectangles dbu
+  set channel [open $source]
+  set text [read $channel]
+  close $channel
+  set box [ord::get_db_block]
+  set box [$box getDieArea]
+  set whole [format {RECT  %s %s %s %s ;} [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  set whole [regsub -all {\.0\M} $whole ""]
+  set cut [join [lmap rectangle $rectangles {format {RECT  %g %g %g %g ;} {*}$rectangle}] "\n     "]
+  if {[string first $whole $text] < 0} {
+    error "views: the abstract has no obstruction over the die's bounding box ($whole)"
+  }
+  set text [string map [list $whole $cut] $text]
+  set channel [open $target w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# Layout views: the GDS as streamed, an abstract of the block, the final netlist and the
+# parasitics extracted from the final database.
+if {$view eq "layout"} {
+  read_stage $out/final/$design.odb
+  file copy -force $out/final/$design.gds $out/views/$design.gds
+  file copy -force $out/final/$design.v $out/views/$design.v
+  write_abstract_lef -bloat_occupied_layers $out/views/$design.abstract.lef
+  lshape_abstract $out/views/$design.abstract.lef $out/views/$design.lef
+  file delete $out/views/$design.abstract.lef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $out/views/$design.spef
+}
+
+# One corner's timing model, from constraints without the driving cell, which the model would
+# otherwise count into every arc from an input.
+if {$view eq "liberty"} {
+  set corner [string tolower $::env(VIEW_CORNER)]
+  set source [open $sdc]
+  set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\M}]
+  close $source
+  set model_sdc $out/views/model_$corner.sdc
+  set channel [open $model_sdc w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  read_db $out/final/$design.odb
+  read_sdc $model_sdc
+  file delete $model_sdc
+  read_spef $out/views/$design.spef
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$::env(VIEW_CORNER).lib
+}
+
+# one mode's constraints as the timer holds them on the final database
+if {$view eq "sdc"} {
+  set mode $::env(VIEW_MODE)
+  set sdc constraints/$mode.sdc
+  read_db $out/final/$design.odb
+  read_sdc $sdc
+  read_spef $out/views/$design.spef
+  write_sdc -no_timestamp $out/views/${design}_$mode.sdc
+}

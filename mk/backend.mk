@@ -1,0 +1,54 @@
+# back end: clock tree, routing, ECO, fill and GDS, hand-off views
+
+.PHONY: cts route eco final views
+
+BACKEND_TCL := flow/load.tcl flow/settings.tcl flow/reports.tcl flow/clock.tcl
+
+# clock tree, with repair at both corners
+cts: $(OUT)/cts/$(DESIGN).odb
+$(OUT)/cts/inputs.sha256: FORCE $(OUT)/place/inputs.sha256
+	$(call inputs_hash,flow/cts.tcl flow/settings/cts.tcl $(BACKEND_TCL) $(SDC) $(OUT)/place/inputs.sha256)
+$(OUT)/cts/$(DESIGN).odb: $(OUT)/cts/inputs.sha256 $(OUT)/place/$(DESIGN).odb
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+# global and detailed routing, extraction
+route: $(OUT)/route/$(DESIGN).odb
+$(OUT)/route/inputs.sha256: FORCE $(OUT)/cts/inputs.sha256
+	$(call inputs_hash,flow/route.tcl flow/settings/route.tcl $(BACKEND_TCL) $(SDC) $(OUT)/cts/inputs.sha256)
+$(OUT)/route/$(DESIGN).odb: $(OUT)/route/inputs.sha256 $(OUT)/cts/$(DESIGN).odb
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# scripted timing fixes on the routed database
+eco: $(OUT)/eco/$(DESIGN).odb
+$(OUT)/eco/inputs.sha256: FORCE $(OUT)/route/inputs.sha256
+	$(call inputs_hash,flow/eco.tcl flow/settings/route.tcl $(BACKEND_TCL) $(SDC) $(OUT)/route/inputs.sha256)
+$(OUT)/eco/$(DESIGN).odb: $(OUT)/eco/inputs.sha256 $(OUT)/route/$(DESIGN).odb
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
+# fill, final database and netlist, GDS
+final: $(OUT)/final/$(DESIGN).gds
+$(OUT)/final/inputs.sha256: FORCE $(OUT)/eco/inputs.sha256
+	$(call inputs_hash,flow/final.tcl flow/stream.py flow/settings/final.tcl $(BACKEND_TCL) $(OUT)/eco/inputs.sha256)
+$(OUT)/final/$(DESIGN).gds: $(OUT)/final/inputs.sha256 $(OUT)/eco/$(DESIGN).odb
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+
+# Hand-off views: GDS, LEF, netlist and SPEF in one session, then each corner's Liberty and each
+# mode's SDC in a session of its own.
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+views: $(OUT)/views/views.done
+$(OUT)/views/inputs.sha256: FORCE $(OUT)/final/inputs.sha256
+	$(call inputs_hash,flow/views.tcl $(BACKEND_TCL) constraints/func.sdc constraints/shift.sdc \
+	  $(OUT)/final/inputs.sha256,$(VIEW_CORNERS) $(VIEW_MODES))
+$(OUT)/views/views.done: $(OUT)/views/inputs.sha256 $(OUT)/final/$(DESIGN).gds
+	$(call run_stage,views,VIEW=layout $(OPENROAD) flow/views.tcl)
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEW=liberty VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(OUT)/views/liberty_$$corner.log 2>&1 || \
+	    { tail -20 $(OUT)/views/liberty_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	  VIEW=sdc VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(OUT)/views/sdc_$$mode.log 2>&1 || \
+	    { tail -20 $(OUT)/views/sdc_$$mode.log; exit 1; }; \
+	done
+	@ls $(OUT)/views/$(DESIGN).{gds,lef,v,spef} $(addprefix $(OUT)/views/$(DESIGN)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+	  $(addprefix $(OUT)/views/$(DESIGN)_,$(addsuffix .sdc,$(VIEW_MODES))) > $@
