@@ -124,3 +124,10 @@ max = 5
 [[goal]]
 figure = "bench_window_read_cycles"
 max = 1
+
+# outline frozen at RTL freeze: the L die's bounding box, 272.592 x 170.370 um, sized at 52%
+# utilization of the frozen netlist's cells and macros
+[[goal]]
+figure = "die_area_um2"
+min = 46400
+max = 46450
