@@ -36,7 +36,7 @@ check-bad-inputs:
 	done
 	rm -rf $(BAD_INPUTS)
 	mkdir -p $(BAD_INPUTS)/scan-swapped $(BAD_INPUTS)/scan-reordered $(BAD_INPUTS)/xcheck $(BAD_INPUTS)/withdrawn \
-	  $(BAD_INPUTS)/slvt $(BAD_INPUTS)/floorplan
+	  $(BAD_INPUTS)/slvt $(BAD_INPUTS)/floorplan $(BAD_INPUTS)/prefix-accum
 
 # bad inputs
 	$(PYTHON) tests/bad_inputs/scan_chains.py $(SCAN_CHAINS) $(BAD_INPUTS)/scan-swapped/scan_chains.txt swapped
@@ -48,6 +48,8 @@ check-bad-inputs:
 	  | grep -E '^(slvt_swap|Error|\[ERROR)'
 	BAD_ODB=$(BAD_INPUTS)/floorplan/$(DESIGN).odb $(OPENROAD) -db $(PLACED_ODB) tests/bad_inputs/turn_macro.tcl \
 	  | grep -E '^(turn_macro|Error|\[ERROR)'
+	cp -r rtl $(BAD_INPUTS)/prefix-accum/
+	patch -d $(BAD_INPUTS)/prefix-accum -p1 < tests/bad_inputs/prefix_accum_missing_slot.patch
 
 # checks
 	$(call expect_failure,scan-swapped,$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) \
@@ -61,11 +63,14 @@ check-bad-inputs:
 	  ^slvt share: FAIL)
 	$(call expect_failure,floorplan,$(OPENROAD) -db $(BAD_INPUTS)/floorplan/$(DESIGN).odb scripts/check_floorplan.tcl,\
 	  ^floorplan: FAIL macros/orientation)
+	$(call expect_failure,prefix-accum,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-prefix-accum \
+	  PREFIX_ACCUM_RTL=$(BAD_INPUTS)/prefix-accum/rtl TESTS_BUILD=$(BAD_INPUTS)/prefix-accum,\
+	  ^prefix accum: FAIL .*: slot [1-7] of a [1-7]-candidate unit holds [0-9a-f]+)
 
 	@caught=$$(grep -c '^CAUGHT' $(BAD_INPUTS)/steps || true); \
 	missed=$$(grep -c '^MISSED' $(BAD_INPUTS)/steps || true); \
-	if [[ $$missed -ne 0 || $$caught -ne 6 ]]; then \
-	  echo "check-bad-inputs: FAIL, $$caught of 6 bad inputs rejected"; \
+	if [[ $$missed -ne 0 || $$caught -ne 7 ]]; then \
+	  echo "check-bad-inputs: FAIL, $$caught of 7 bad inputs rejected"; \
 	  exit 1; \
 	fi; \
 	echo "check-bad-inputs: PASS, every check rejected its bad input"

@@ -26,6 +26,7 @@ CI_SLVT = openroad -no_init -exit -db $(CI_PLACED_ODB) scripts/check_slvt_share.
 CI_WITHDRAWN = scripts/check_withdrawn_macro.sh $(CI_FLOW_FOLDERS)
 CI_MODEL = $(PYTHON) model/test_model.py
 CI_WINDOW_MAP = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-window-map
+CI_PREFIX_ACCUM = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-prefix-accum
 CI_XCHECK = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) xcheck THREADS=$(CI_JOBS)
 CI_SCAN = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-sim THREADS=$(CI_JOBS)
 
@@ -34,6 +35,7 @@ ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@$(call ci_step,model,$(CI_MODEL))
 	@$(call ci_step,window_map,$(CI_WINDOW_MAP))
+	@$(call ci_step,prefix_accum,$(CI_PREFIX_ACCUM))
 	@$(call ci_step,sources,$(CI_SOURCES))
 	@$(call ci_step,flow,$(CI_FLOW))
 	@$(call ci_step,early,$(CI_EARLY))
