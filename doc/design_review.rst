@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by reading alone, before the RTL was written. Each finding below gives the failing case, its severity, the change made to the plan or the reason for none, and the test or run that covers it. Findings R1 to R14 come from the first review and S1 to S4 from the second.
+The plan was reviewed twice against the requirements, each time by reading alone, before the RTL was written. Each finding below gives the failing case, its severity, the change made to the plan or the reason for none, and the test or run that covers it. Findings R1 to R14 come from the first review and S1 to S4 from the second. Findings F1 to F5 come from a review of the floorplan that moved the rank pipeline into one channel between the edge-cost columns, made after the RTL freeze by reading the requirements, the specification and the floorplan script and by measuring the placed database of run fp-south.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,28 @@ The plan was reviewed twice against the requirements, each time by reading alone
      - high
      - Window, result and candidate store addresses drive the macro pins straight from the preceding logic, so the macro's own input register is the address register. Both latencies are stated edge by edge in the specification.
      - FIGURE window_read_cycles and FIGURE select_cycles in the workload run
+   * - F1
+     - The rank channel has 5,708 um2 of rows once the tap halos beside the columns and the stores are taken off, not the 6,280 um2 of the plan. At the placement density of 0.62 and with one site of padding on each side of a cell it fills, and ``split_rank`` spills west past the west column: 894 of its 967 um2 of named registers lie in the loader area (fp-south). Its nets from ``sort_net`` then cross a column again, the cause of the setup miss in signoff-2.
+     - high
+     - The setup miss at global route fell from -279 ps to -41 ps before repair even so (fp-south), so the full route judges whether the spill costs timing after extraction. If it does, the channel's capacity is raised next, not the density of the whole core.
+     - route-3, signoff-4
+   * - F2
+     - The channel is closed on all sides for rows and for M1 to M4, apart from a 4.9 um neck at x 171 to 176 um below the notch and the two 6.5 um column gaps, which carry wires only. Every net between the channel and the rest of the core crosses a column on M5 to M7 or passes the neck or a gap.
+     - medium
+     - Accepted. Global route shows no overflow there (fp-south), and the crossings are counted in its congestion report.
+     - fp-south congestion report, route-3
+   * - F3
+     - The candidate store's 46-bit write data comes from ``cand_write_data`` registers in the loader area, 165 um from its pins through two buffers, and the write enable of an east edge-cost store comes from a register 191 um away. These macros are clocked 37 to 59 ps early at SS, which these paths lose.
+     - medium
+     - No change to the frozen RTL. The paths have one cycle of 909 ps and meet with 27 ps or more at global route. The setup report of every routed run lists them if they bind.
+     - route-3 path report
+   * - F4
+     - The macros' clock lead after the tree ranges from 24.0 to 58.8 ps at SS and from 5.4 to 33.4 ps at FF, not the planned 40 ps. The worst macro input hold is 4.9 ps.
+     - low
+     - The range is stated. Hold at the macro pins is met at every corner.
+     - macro_clock.rpt of each tree run, sign-off hold
+   * - F5
+     - Static IR drop could not be estimated from the placed database: the grid solver with the technology LEF's resistances gave figures above 100%.
+     - low
+     - The drop is judged by the sign-off run on the routed block. The candidate store, which measured 3.24% on VSS at the east edge, now stands under an M7 to M9 strap in the channel.
+     - sign-off ir check of signoff-4

@@ -322,12 +322,17 @@ The outline is L-shaped. Its bounding box is 1.6 : 1, wide, and the entropy deco
 Region                 Box (um)                         Contents
 ====================== ================================ ==================================================================
 window cluster         x 1 to 124, y 61 to 169          four columns of four window banks, half 0 west and half 1 east, the template stores on top of the inner columns, ``window_read`` and the lanes in the 40 um channel between the inner columns
-loader                 x 0 to 137, y 0 to 61            ``window_loader``, ``cand_intake``, ``csr``, the link buffers and the reset synchronizers
-accumulator            x 124 to 177, y 95 to 170        ``prefix_accum``
-edge-cost block        x 138 to 229, y 1 to 95          the four 64x256 stores as two facing columns around a 25 um channel holding ``split_eval``
-rank and select        x 229 to 272, y 0 to 102         ``sort_net``, ``split_rank``, ``selector``, the result and candidate stores against the east edge
+loader                 x 0 to 138, y 0 to 61            ``window_loader``, ``cand_intake``, ``csr``, the link buffers and the reset synchronizers
+accumulator            x 124 to 177, y 101 to 170       ``prefix_accum``
+edge-cost columns      x 138 to 171 and 238 to 272,     the four 64x256 stores in two facing columns, one page a row
+                       y 1 to 101
+rank channel           x 171 to 238, y 1 to 101         ``split_eval`` at both columns' pins, then ``sort_net``, ``split_rank`` and ``selector``, with the result and candidate stores in one column at the middle of the south edge
 ====================== ================================ ==================================================================
 
-Each half of the window banks is one inner and one outer column, so a lane sees the same distance, about 100 um to the farthest bank, whichever half it reads. The macros' pins are on their west edge on M4, so each macro is placed R0 or MY and faces its pins towards the logic it serves. Macros in a column abut. The outer columns face their pins into 8 um channels behind the inner columns, which carry hard placement blockages and only wires. Every other gap is zero or at least 14 um, so that every row keeps a tap within 30 um, except the 6.5 um strip between the top of the east edge-cost column and the notch: the column of two 46.8 um stores leaves it in the 102.3 um below the notch, so it carries a hard blockage and no rows.
+The rank pipeline runs from the edge-cost stores through ``split_eval``, ``sort_net`` and ``split_rank`` to the result store, and from there through ``selector`` to the blender pins. All of it lies in one channel between the two edge-cost columns, with no macro between consecutive stages, so the compare-exchange chains of the sort network route in the open and not around a column. The west column stands 14 um east of the window cluster and the east column against the core's east edge under the notch, which leaves a channel of 67 x 100 um. Less the stores, that is 6,280 um2 for 3,000 um2 of synthesized cells in ``split_eval``, ``sort_net``, ``split_rank`` and ``selector`` (48% before repair and the clock tree). The result and candidate stores sit at the south end of the channel, where the selector meets the blender pins below and the syntax pins reach it over the channel from the notch's south edge. The syntax pins stay on that edge alone, because the rank table in ``split_rank`` and the selector that take the syntax word lie below it, while the notch's west edge faces the accumulator. In the earlier plan the sort network had no contiguous area next to its source and its nets detoured above the west column, which cost 248 ps of setup at SS after routing (run signoff-2). The same global-route repair took the new plan from -41 ps to a met setup at SS, with the stores at the south end, against -81 ps with them at the north end under the notch (runs fp-south and fp-north).
+
+Each half of the window banks is one inner and one outer column, so a lane sees the same distance, about 100 um to the farthest bank, whichever half it reads. The macros' pins are on their west edge on M4, so each macro is placed R0 or MY and faces its pins towards the logic it serves. The outer window columns face their pins into 8 um channels behind the inner columns, which carry hard placement blockages and only wires.
+
+Macros in a column stand one M4 pitch (0.048 um) apart. The lowest signal pin of every macro lies 0.048 um above its south edge, and M4 keeps 0.072 um between a wire and a wide shape such as the obstruction of the macro below, so abutted macros left a spacing error at that pin (16 router markers, run route-2). The gap is the spacing less the pin's clearance, rounded up to the M4 pitch so that the pins of the upper macro stay on tracks. The two macros of an edge-cost column stand 6.528 um apart instead, so that the column fills the 100.1 um of core below the notch. That gap carries a hard blockage and no rows, and wires cross the column there on M2 to M4. Every other gap between macros, or between a macro and the core edge, is zero or at least 14 um, so that every row keeps a tap within 30 um.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps over the rows and over the macros' M4 supply pins, and an M8 and M9 mesh whose M9 straps are the block's supply pins.

@@ -69,14 +69,52 @@ proc on_track {inst y direction} {
   return [expr {0.012 + $tracks * 0.048 - $centre}]
 }
 
-# a column of abutted macros, listed bottom to top
-proc place_column {insts x y orientation {direction up}} {
+# Macros of one column stand one gap apart: the kit's macros have a signal pin on M4 one pitch from
+# their south edge, and a wire on it must keep the wide-metal spacing to the obstruction of the macro
+# below. The gap is that spacing less the pin's clearance on both sides, rounded up to the M4 pitch so
+# that the next macro's pins stay on tracks.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+proc pin_clearance {master} {
+  set low 1e12
+  set high -1e12
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+      }
+    }
+  }
+  return [list $low [expr {[$master getHeight] - $high}]]
+}
+proc column_gap {lower upper} {
+  global m4
+  set wide [$m4 getSpacing 1000000 0]
+  set pitch [$m4 getPitch]
+  set below [lindex [pin_clearance [$lower getMaster]] 1]
+  set above [lindex [pin_clearance [$upper getMaster]] 0]
+  set need [expr {max(0, $wide - min($below, $above))}]
+  return [um [expr {int(ceil(double($need) / $pitch)) * $pitch}]]
+}
+
+# a column of macros, listed bottom to top, each the pin gap above the one below, or a larger gap
+# given in M4 pitches
+proc place_column {insts x y orientation {direction up} {gap_pitches 0}} {
+  global m4
   set y [on_track [lindex $insts 0] $y $direction]
+  set below ""
   foreach inst $insts {
     lassign [macro_size $inst] width height
+    if {$below ne ""} {
+      set y [expr {$y + max([column_gap $below $inst], $gap_pitches * [um [$m4 getPitch]])}]
+    }
     place_macro -macro_name [$inst getName] -location [list [fmt $x] [fmt $y]] -orientation $orientation
     $inst setPlacementStatus FIRM
     set y [expr {$y + $height}]
+    set below $inst
   }
 }
 
@@ -157,7 +195,8 @@ source $kit/openRoad/make_tracks.tcl
 
 # window cluster in the northwest: half 0 in the west columns, half 1 in the east ones, inner columns
 # facing the lane channel and outer columns facing the pin channels behind the inner ones
-set cluster_height [expr {5 * $bank_height}]
+set bank_gap [column_gap [macro_at window_bank 0] [macro_at window_bank 1]]
+set cluster_height [expr {5 * $bank_height + 4 * $bank_gap}]
 set cluster_y [expr {$core_y1 - $cluster_height}]
 set west_outer_x $core_x0
 set west_inner_x [expr {$west_outer_x + $bank_width + $pin_channel}]
@@ -173,32 +212,30 @@ place_column [banks 4] $west_outer_x $cluster_y MY down
 place_column [concat [banks 8] [macro_at template_store 1]] $east_inner_x $cluster_y R0 down
 place_column [banks 12] $east_outer_x $cluster_y R0 down
 
-# edge-cost block on the south edge: each row is one page, its top store west and its left store
-# east, so both reads of a split mode meet at one height in the channel
-set channel_centre [snap [expr {$edge_cost_centre_share * $die_width}] $site_width]
-set cost_west_x [expr {$channel_centre - $edge_cost_channel / 2.0 - $cost_width}]
-set cost_east_x [expr {$channel_centre + $edge_cost_channel / 2.0}]
-if {$cost_west_x - $cluster_x1 < $min_macro_gap && $cluster_y < $core_y0 + 2 * $cost_height} {
-  set cost_west_x [expr {$cluster_x1 + $min_macro_gap}]
-  set cost_east_x [expr {$cost_west_x + $cost_width + $edge_cost_channel}]
-}
-set cost_east_limit [expr {$core_x1 - $result_width - $min_macro_gap - $cost_width}]
-if {$cost_east_x > $cost_east_limit} {
-  set cost_west_x [expr {$cost_west_x - ($cost_east_x - $cost_east_limit)}]
-  set cost_east_x $cost_east_limit
-}
-set cost_west_x [snap $cost_west_x $site_width]
-set cost_east_x [snap $cost_east_x $site_width]
-place_column [list [macro_at edge_cost 0] [macro_at edge_cost 1]] $cost_west_x $core_y0 MY
-place_column [list [macro_at edge_cost 2] [macro_at edge_cost 3]] $cost_east_x $core_y0 R0
+# Edge-cost block: two facing columns, each row one page, its top store west and its left store east,
+# so both reads of a split mode meet at one height. The west column stands the least gap east of the
+# window cluster and the east column against the core's east edge under the notch, so the channel
+# between them is one area for the rank pipeline: split_eval at the pins, then sort_net and
+# split_rank, with no macro between consecutive stages. Each column fills the height under the
+# notch, its two macros standing the rest apart under a hard blockage that wires cross on M2 to M4.
+set cost_west_x [expr {$core_x0 + ceil(($cluster_x1 + $min_macro_gap - $core_x0) / $site_width - 1e-6) * $site_width}]
+set cost_east_x [expr {$core_x0 + floor(($core_x1 - $cost_width - $core_x0) / $site_width + 1e-6) * $site_width}]
+set cost_y0 [on_track [macro_at edge_cost 0] $core_y0 up]
+set pitch_um [um [$m4 getPitch]]
+set cost_gap_pitches [expr {int(floor(($notch_core_y - $cost_y0 - 2 * $cost_height) / $pitch_um + 1e-6))}]
+place_column [list [macro_at edge_cost 0] [macro_at edge_cost 1]] $cost_west_x $core_y0 MY up $cost_gap_pitches
+place_column [list [macro_at edge_cost 2] [macro_at edge_cost 3]] $cost_east_x $core_y0 R0 up $cost_gap_pitches
 set cost_x1 [expr {$cost_east_x + $cost_width}]
 set cost_y1 [lindex [macro_box edge_cost 1] 3]
+set channel_x0 [expr {$cost_west_x + $cost_width}]
+set channel_x1 $cost_east_x
 
-# rank and select: result store against the east edge under the notch, candidate store below it
+# Result and candidate stores: one column at the middle of the channel, pins west, on the south edge
+# beside the blender pins, where the selector ends the rank pipeline. This end gave 40 ps less
+# setup miss before repair at global route than the north end under the notch (runs fp-south, fp-north).
 lassign [macro_size [macro_at candidate 0]] candidate_width candidate_height
-set result_y [on_track [macro_at result_store 0] [expr {$notch_core_y - $result_height}] down]
-place_column [list [macro_at result_store 0]] [expr {$core_x1 - $result_width}] $result_y R0 down
-place_column [list [macro_at candidate 0]] [expr {$core_x1 - $candidate_width}] [expr {$result_y - $candidate_height}] R0 down
+set store_x [snap [expr {($channel_x0 + $channel_x1 - $result_width) / 2.0}] $site_width]
+place_column [list [macro_at result_store 0] [macro_at candidate 0]] $store_x $core_y0 R0 up
 
 # keep-outs
 set hard_blockages {}
@@ -248,20 +285,18 @@ blockage [expr {$east_inner_x + $bank_width}] $outer_bottom $east_outer_x $outer
 # soft keep-outs at the mouths of the channels between facing macros
 set inner_bottom [lindex [macro_box window_bank 0] 1]
 blockage [expr {$west_inner_x + $bank_width}] [expr {$inner_bottom - $mouth_depth}] $east_inner_x $inner_bottom 1
-blockage [expr {$cost_west_x + $cost_width}] $cost_y1 $cost_east_x [expr {$cost_y1 + $mouth_depth}] 1
 
-# a strip between the edge-cost block and the notch that is too narrow for rows with taps
-set notch_gap [expr {$notch_core_y - $cost_y1}]
-if {$cost_x1 > $notch_core_x && $notch_gap > 0 && $notch_gap < $min_macro_gap} {
-  puts "floorplan: [fmt $notch_gap] um strip under the notch is blocked"
-  blockage [expr {max($cost_west_x, $notch_core_x)}] $cost_y1 $cost_x1 $notch_core_y
+# the gap between the two macros of each edge-cost column carries wires only
+foreach {lower upper} {0 1 2 3} {
+  lassign [macro_box edge_cost $lower] x0 y0 x1 y1
+  blockage $x0 $y1 $x1 [lindex [macro_box edge_cost $upper] 1]
 }
 
 # pins by interface, each group spread in bus order over its edge segment on the edge's pin layer:
 # the loader's links on the west edge below the window cluster, the template link on the north
-# edge over the lane channel, the syntax link on the notch's south edge west of the result store,
-# and the south edge split between the control port, then clocks, resets and scan west of the
-# edge-cost block, and the blender east of it
+# edge over the lane channel, the syntax link on the notch's south edge over the rank channel, and
+# the south edge split between the control port, then clocks, resets and scan west of the edge-cost
+# block, and the blender under the rank channel
 proc place_edge_pins {patterns edge from to} {
   global die_width die_height notch_y pin_layer_horizontal pin_layer_vertical
   set ports {}
@@ -297,11 +332,11 @@ set loader_mid [expr {$core_y0 + 0.4 * ($loader_top - $core_y0)}]
 place_edge_pins {ref_*} west [expr {$loader_mid + 1.0}] $loader_top
 place_edge_pins {cand_*} west [expr {$core_y0 + 2.0}] $loader_mid
 place_edge_pins {tmpl_*} north [expr {$west_inner_x + $bank_width + 2.0}] [expr {$east_inner_x - 2.0}]
-place_edge_pins {syn_*} notch [expr {$notch_x + 2.0}] [expr {$core_x1 - $result_width - 2.0}]
+place_edge_pins {syn_*} notch [expr {$notch_x + 2.0}] [expr {$channel_x1 - 2.0}]
 set south_split [expr {0.55 * $cost_west_x}]
 place_edge_pins {csr_aw* csr_w* csr_b* csr_ar* csr_r*} south [expr {$core_x0 + 2.0}] $south_split
 place_edge_pins {scan_en scan_in* scan_out* rst_n ctl_rst_n clk ctl_clk} south [expr {$south_split + 2.0}] [expr {$cost_west_x - 2.0}]
-place_edge_pins {blend_*} south [expr {$cost_x1 + 2.0}] [expr {$die_width - 2.0}]
+place_edge_pins {blend_*} south [expr {$channel_x0 + 2.0}] [expr {$channel_x1 - 2.0}]
 
 set unplaced [lmap term [$block getBTerms] {expr {[$term getFirstPinPlacementStatus] eq "NONE" ? [$term getName] : [continue]}}]
 if {[llength $unplaced]} {

@@ -19,6 +19,7 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # chains by location, then the electrical rules and setup at the slow corner
 source flow/scan_stitch.tcl
+source flow/scan_enable_tree.tcl
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement

@@ -22,14 +22,25 @@ if {[catch {global_route -congestion_iterations $congestion_iterations \
 estimate_parasitics -global_routing
 report_timing_summary "global route" $out/route/summary_global.txt
 
-# Electrical repair and hold on the global routes, then the reroute of what changed. Setup is
-# left to the ECO stage on extracted parasitics, since the global routes read pessimistic and
-# setup repair on them ran for many minutes without moving the worst path.
-repair_design
+# Electrical repair on the global routes, with a margin: the extracted slews of long nets read
+# about 9% above their global-route estimates (runs route-2, signoff-2).
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route/congestion_repair_design.rpt
 estimate_parasitics -global_routing
+
+# Setup on the global routes. Buffer removal is left out: when the repair restores a removed buffer
+# inside an incremental global route, the router's edge usage counter wraps below zero and the
+# route stops on GRT-0229 with usage=65535, a fault of the router (runs exp-gr-a, exp-gr-b).
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/route/congestion_repair_setup.rpt
+estimate_parasitics -global_routing
+report_timing_summary "global route, setup repaired" $out/route/summary_global_setup.txt
+
+# hold at both corners
 set before_hold [llength [$block getInsts]]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose

@@ -89,9 +89,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$gate findITerm B] connect [[$inst findITerm SE] getNet]
   set source_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
   [$gate findITerm Y] connect $source_net
-  set tie_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $source_net
+
+  # the gate drives the port's buffer, which buffer_ports put beside the pin
+  set port_net [$scan_out getNet]
+  set port_buffer NULL
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "NULL"} {
+    error "scan: scan_out\[$chain\] has no port buffer"
+  }
+  set tie_net [[$port_buffer findITerm A] getNet]
+  [$port_buffer findITerm A] disconnect
+  [$port_buffer findITerm A] connect $source_net
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads 0
     foreach iterm [$tie_net getITerms] {
@@ -130,6 +142,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$next eq "" || $length > $count} {
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "A" && [[$iterm getInst] getName] eq "scan_out_gate_$chain"} {
+          set net [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
           set net [[[$iterm getInst] findITerm Y] getNet]
         }
       }

@@ -335,13 +335,23 @@ foreach inst $macros {
       if {![covered {*}$channel]} {
         lappend unblocked "$name [format %.2f [um $gap]] um"
       }
+    } elseif {$side in {south north} && $other ne "core edge"} {
+      # two macros of one column: the gap must carry a hard blockage over its whole width
+      if {$side eq "south"} {
+        set column_gap [list [$box xMin] [expr {[$box yMin] - $gap}] [$box xMax] [$box yMin]]
+      } else {
+        set column_gap [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $gap}]]
+      }
+      if {![covered {*}$column_gap]} {
+        lappend narrow "$name $side to $other [format %.2f [um $gap]] um without a hard blockage"
+      }
     } else {
       lappend narrow "$name $side to $other [format %.2f [um $gap]] um"
     }
   }
 }
 judge macros/spacing [expr {[llength $narrow] == 0}] \
-  "[llength $narrow] gaps between 0 and $min_macro_gap um outside pin channels[expr {[llength $narrow] ? ": [lrange $narrow 0 3]" : ""}]"
+  "[llength $narrow] gaps between 0 and $min_macro_gap um outside pin channels and blocked column gaps[expr {[llength $narrow] ? ": [lrange $narrow 0 3]" : ""}]"
 judge keepouts/pin_channels [expr {[llength $channels] > 0 && [llength $unblocked] == 0}] \
   "[llength $channels] macros face a pin channel, [llength $unblocked] without a hard blockage over it[expr {[llength $unblocked] ? ": [lrange $unblocked 0 3]" : ""}]"
 

@@ -9,7 +9,6 @@ set core_margin 1.08
 set pin_channel 8.0
 set lane_channel 40.0
 set edge_cost_channel 25.0
-set edge_cost_centre_share 0.664
 set min_macro_gap 14.0
 set mouth_depth 5.0
 

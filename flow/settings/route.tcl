@@ -6,6 +6,13 @@ set congestion_iterations 100
 # iteration, so the router stops at the eighth.
 set route_iterations 8
 
+# electrical repair at global route, in percent of the limits
+set slew_margin 10
+set cap_margin 10
+
+# setup repair at global route, ps
+set route_setup_margin 5
+
 # hold repair at global route and in the ECO, both corners
 set hold_margin 10
 

@@ -7,3 +7,7 @@ set scan_flop_map {
 set lockup_latch DLLx1_ASAP7_75t_L
 set scan_band 10.0
 set scan_out_gate AND2x2_ASAP7_75t_L
+
+# scan enable tree
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4f_ASAP7_75t_L
