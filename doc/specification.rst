@@ -336,3 +336,12 @@ Each half of the window banks is one inner and one outer column, so a lane sees 
 Macros in a column stand one M4 pitch (0.048 um) apart. The lowest signal pin of every macro lies 0.048 um above its south edge, and M4 keeps 0.072 um between a wire and a wide shape such as the obstruction of the macro below, so abutted macros left a spacing error at that pin (16 router markers, run route-2). The gap is the spacing less the pin's clearance, rounded up to the M4 pitch so that the pins of the upper macro stay on tracks. The two macros of an edge-cost column stand 6.528 um apart instead, so that the column fills the 100.1 um of core below the notch. That gap carries a hard blockage and no rows, and wires cross the column there on M2 to M4. Every other gap between macros, or between a macro and the core edge, is zero or at least 14 um, so that every row keeps a tap within 30 um.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps over the rows and over the macros' M4 supply pins, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
+
+Engineering changes
+-------------------
+
+A change asked for after the freeze leaves the RTL and the flow scripts as they are, so that make still rebuilds the frozen design's routed database from the checkout. The change is made beside them and is built from that database.
+
+A functional change is a patch in ``eco/`` against the frozen RTL, with any change to the testbench as a patch of its own. Make applies the patch to a copy of the RTL under ``build/`` and synthesises the copy, and the resynthesised netlist is the reference for equivalence. The changed logic then goes into the routed database by an ECO script, which reads a copy of the routed database, makes the edits, routes the touched nets and writes a database of its own. A metal-only change is such a script alone, and it changes only metal and via layers.
+
+Each change has its own sign-off configuration in ``signoff/``. It includes the locked limits, so that the limits are exactly those of the block, and it adds a ``[frozen]`` table. The table names the routed database as the start and keeps the ports, pins, pin order and outline, and for a metal-only change the base layers as well. Any cell that is allowed to change is listed under its exceptions with a written reason. Each change also has its own make targets, one that builds it from the frozen database and one that runs its sign-off, and ``make signoff`` runs both.

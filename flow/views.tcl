@@ -5,18 +5,22 @@ source flow/load.tcl
 set ::clock_tree_built 1
 file mkdir $out/views
 
-# The abstract's obstructions fill the bounding box on every layer. This block is L-shaped, so
-# each of them is cut down to the rectangles of the die polygon, which leaves the notch free for
-# its neighbour. The kit's technology LEF has no OVERLAP layer to draw the outline on.
-proc die_rectangles {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set points [[$block getDieAreaPolygon] getPoints]
+proc die_corners {} {
+  set points [[[ord::get_db_block] getDieAreaPolygon] getPoints]
   set corners {}
   for {set index 0} {$index < [$points size]} {incr index} {
     set point [$points get $index]
     lappend corners [list [$point x] [$point y]]
   }
+  return $corners
+}
+
+# The abstract's obstructions fill the bounding box on every layer. This block is L-shaped, so
+# each of them is cut down to the rectangles of the die polygon, which leaves the notch free for
+# its neighbour. The kit's technology LEF has no OVERLAP layer to draw the outline on.
+proc die_rectangles {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set corners [die_corners]
   set xs [lsort -integer -unique [lmap corner $corners {lindex $corner 0}]]
   set ys [lsort -integer -unique [lmap corner $corners {lindex $corner 1}]]
   set rectangles {}
@@ -113,4 +117,75 @@ if {$view eq "sdc"} {
   read_sdc $sdc
   read_spef $out/views/$design.spef
   write_sdc -no_timestamp $out/views/${design}_$mode.sdc
+}
+
+# Pin table: each signal port's edge, layer and centre. Edges are the sides of the die polygon,
+# named by the way they face, so that the notch's own sides are told apart from the outline's.
+if {$view eq "pins"} {
+  read_db $out/final/$design.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set corners [die_corners]
+  set xs [lmap corner $corners {lindex $corner 0}]
+  set ys [lmap corner $corners {lindex $corner 1}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+
+  # sides of the polygon
+  set sides {}
+  set count [llength $corners]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $corners $index] x0 y0
+    lassign [lindex $corners [expr {($index + 1) % $count}]] x1 y1
+    if {$x0 == $x1 && $y0 == $y1} {
+      continue
+    }
+    set mid_x [expr {($x0 + $x1) / 2.0}]
+    set mid_y [expr {($y0 + $y1) / 2.0}]
+    if {$y0 == $y1} {
+      set faces [expr {[point_inside $corners $mid_x [expr {$mid_y + 1}]] ? "south" : "north"}]
+      set outer [expr {$y0 == $y_min || $y0 == $y_max}]
+    } else {
+      set faces [expr {[point_inside $corners [expr {$mid_x + 1}] $mid_y] ? "west" : "east"}]
+      set outer [expr {$x0 == $x_min || $x0 == $x_max}]
+    }
+    set opposite [dict get {north south south north east west west east} $faces]
+    lappend sides [list $x0 $y0 $x1 $y1 [expr {$outer ? $faces : "notch $opposite"}]]
+  }
+
+  # one row a signal port
+  set interfaces {ref cand tmpl syn blend csr scan clock_reset}
+  set rows {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$term getName]
+    set interface clock_reset
+    regexp {^(ref|cand|tmpl|syn|blend|csr|scan)_} $name -> interface
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest ""
+    foreach side $sides {
+      lassign $side x0 y0 x1 y1 edge
+      set distance [expr {hypot($x - max(min($x0, $x1), min($x, max($x0, $x1))), \
+        $y - max(min($y0, $y1), min($y, max($y0, $y1))))}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set pin_edge $edge
+      }
+    }
+    lappend rows [list [lsearch $interfaces $interface] $name $interface [string tolower [$term getIoType]] \
+      $pin_edge [[$box getTechLayer] getName] [format %.3f [expr {$x / $dbu}]] [format %.3f [expr {$y / $dbu}]]]
+  }
+
+  set channel [open $out/views/${design}_pins.csv w]
+  puts $channel "port,interface,direction,edge,layer,x_um,y_um"
+  foreach row [lsort -integer -index 0 [lsort -dictionary -index 1 $rows]] {
+    puts $channel [join [lrange $row 1 end] ","]
+  }
+  close $channel
 }

@@ -35,8 +35,8 @@ $(OUT)/final/$(DESIGN).gds: $(OUT)/final/inputs.sha256 $(OUT)/eco/$(DESIGN).odb
 	$$PYTHON_EXE flow/routed_image.py $(OUT)/final/$(DESIGN).def $(KIT)/lef $(OUT)/final/$(DESIGN).png \
 	  $(notdir $(wildcard $(KIT)/lef/asap7sc7p5t_28_*.lef)) fakeram7_128x64.lef fakeram7_64x256.lef fakeram_32x46.lef
 
-# Hand-off views: GDS, LEF, netlist and SPEF in one session, then each corner's Liberty and each
-# mode's SDC in a session of its own.
+# Hand-off views: GDS, LEF, netlist and SPEF in one session, then each corner's Liberty, each
+# mode's SDC and the pin table in a session of its own.
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 views: $(OUT)/views/views.done
@@ -53,5 +53,6 @@ $(OUT)/views/views.done: $(OUT)/views/inputs.sha256 $(OUT)/final/$(DESIGN).gds
 	  VIEW=sdc VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(OUT)/views/sdc_$$mode.log 2>&1 || \
 	    { tail -20 $(OUT)/views/sdc_$$mode.log; exit 1; }; \
 	done
+	@VIEW=pins $(OPENROAD) flow/views.tcl > $(OUT)/views/pins.log 2>&1 || { tail -20 $(OUT)/views/pins.log; exit 1; }
 	@ls $(OUT)/views/$(DESIGN).{gds,lef,v,spef} $(addprefix $(OUT)/views/$(DESIGN)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
-	  $(addprefix $(OUT)/views/$(DESIGN)_,$(addsuffix .sdc,$(VIEW_MODES))) > $@
+	  $(addprefix $(OUT)/views/$(DESIGN)_,$(addsuffix .sdc,$(VIEW_MODES))) $(OUT)/views/$(DESIGN)_pins.csv > $@
