@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings/cts.tcl
+source flow/settings/scan.tcl
 set corners {SS FF}
 source flow/load.tcl
 source flow/reports.tcl
@@ -142,6 +143,9 @@ foreach group [share_out $sinks $region_sinks [expr {$region_span * $dbu}]] {
   lappend regions [list $driver [lmap sink $group {lindex $sink 2}]]
 }
 puts "cts: [llength $regions] regions on the core clock"
+
+# scan chains by clock leaf
+source flow/scan_restitch.tcl
 
 # the trees, from the two clock ports and the regions, so that the builder stops at the gates
 repair_clock_inverters
@@ -293,3 +297,4 @@ report_macro_leads $out/cts/macro_clock.rpt
 report_timing_summary "after repair" $out/cts/summary.txt [list hold_buffers $hold_buffers \
   clock_gate_clones $clones balance_buffers $balance_buffers control_delay_buffers $delays \
   register_delay_buffers $register_delays]
+source flow/tree_report.tcl

@@ -7,7 +7,7 @@ BACKEND_TCL := flow/load.tcl flow/settings.tcl flow/reports.tcl flow/clock.tcl
 # clock tree, with repair at both corners
 cts: $(OUT)/cts/$(DESIGN).odb
 $(OUT)/cts/inputs.sha256: FORCE $(OUT)/place/inputs.sha256
-	$(call inputs_hash,flow/cts.tcl flow/settings/cts.tcl $(BACKEND_TCL) $(SDC) $(OUT)/place/inputs.sha256)
+	$(call inputs_hash,flow/cts.tcl flow/scan_restitch.tcl flow/tree_report.tcl flow/settings/cts.tcl flow/settings/scan.tcl $(BACKEND_TCL) $(SDC) $(OUT)/place/inputs.sha256)
 $(OUT)/cts/$(DESIGN).odb: $(OUT)/cts/inputs.sha256 $(OUT)/place/$(DESIGN).odb
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 

@@ -12,7 +12,7 @@ SIGNOFF_SLVT = openroad -no_init -exit -db $(FINAL_ODB) scripts/check_slvt_share
 SIGNOFF_WITHDRAWN = scripts/check_withdrawn_macro.sh $(OUT) $(OUT)/views
 SIGNOFF_XCHECK = scripts/xcheck_sim.sh $(OUT)/synth/$(DESIGN).v $(SIGNOFF_LOGS)/xcheck
 SIGNOFF_SCAN = $(PYTHON) scripts/scan_shift_sim.py --netlist $(OUT)/final/$(DESIGN).v \
-  --chains $(OUT)/place/scan_chains.txt --out $(SIGNOFF_LOGS)/scan
+  --chains $(OUT)/cts/scan_chains.txt --out $(SIGNOFF_LOGS)/scan
 
 define signoff_step
 if { $(2); } > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
