@@ -27,3 +27,7 @@ signoff-3,29abae4,make signoff,-248.4,-8856.9,1.8,0,16,
 exp-region,63d11ec,global placement (GPL-0305),,,,,,
 exp-gr-a,98029e9 with flow/experiments/gr_setup_repair.tcl at 5 ps margin,global route (GRT-0229),,,,,,
 exp-gr-b,98029e9 with flow/experiments/gr_setup_repair.tcl and -skip_buffer_removal,global route,-131.3,-2365.3,-1.4,0,,
+fp-south,1834b2c with flow/experiments/gr_setup_repair.tcl and -skip_buffer_removal,global route,0.0,0.0,0.0,0,,
+fp-north,as fp-south with the stores at the notch's lower edge,global route,0.0,0.0,-2.2,0,,
+iter2,1834b2c with flow/scan_restitch.tcl,global route,0.0,0.0,-24.2,0,,
+cts-5,89a82a7,clock tree,0.0,0.0,0.0,,,21636.8
