@@ -53,5 +53,5 @@ at FF, where the input delay leaves the register little of the cycle. The second
 the tree's insertion at SS as 57 ps to the clock port, through the SDC's driving cell, 101 ps at
 the root buffer's output, 213 ps at the region lines, 297 ps at the region drivers, 349 ps at the
 gates and 385 ps at the registers, 7 to 10 buffers from the port to a gate. It was not shortened
-in this run. The macros' clock pins lead the registers' mean by 33 to 47 ps at SS and by 12 to 26
-ps at FF.
+in this run. The macros' clock pins lead the registers' mean by 14.7 to 48.0 ps at SS and by 1.1 to
+28.9 ps at FF.
