@@ -311,7 +311,7 @@ Each reset is asserted asynchronously and released through ``reset_sync`` in its
 * A core reset alone empties every page, stage and queue, clears the error flags and the unit counter, and leaves the CTRL register as it was. The link partners are reset with it.
 * A control reset alone returns CTRL to its reset value and abandons any AXI4-Lite transaction in flight, while the core goes on. A unit in flight is not disturbed, because the core samples CTRL only when it accepts a header.
 
-In ``func`` the core and control clocks run and ``scan_en`` is 0. In ``shift`` both clock ports carry the tester's 100 MHz clock and ``scan_en`` is 1. Full scan runs on eight chains, ``scan_in[i]`` to ``scan_out[i]``, with a lockup latch where a chain passes between the two clock trees. Every register bank has a clock gate whose test enable is ``scan_en``.
+In ``func`` the core and control clocks run and ``scan_en`` is 0. In ``shift`` both clock ports carry the tester's 100 MHz clock and ``scan_en`` is 1. Full scan runs on eight chains, ``scan_in[i]`` to ``scan_out[i]``, with a lockup latch where a chain passes between the two clock trees. Every register bank has a clock gate whose test enable is ``scan_en``. The chains are first stitched by location at placement and stitched again at the clock-tree stage, region by region and gate by gate of the core tree, so that few shift paths cross between branches of the tree that part near its root and need a hold buffer. Each chain ends on an AND gate with ``scan_en``, so that ``scan_out`` is 0 in ``func``, and then on the port's buffer. ``scan_en`` reaches the flops through a balanced tree of at most 24 loads a net, built at placement with two levels of buffers below its port buffer.
 
 Floorplan
 ---------

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/settings/route.tcl
 source flow/settings/eco.tcl
 set corners {SS FF}
 source flow/load.tcl
@@ -8,17 +9,19 @@ read_stage $out/route/$design.odb
 set_parasitics
 set block [ord::get_db_block]
 file mkdir $out/eco
+file delete -force $out/eco/drc.rpt
 
 # timing from the routed parasitics, read for each corner
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/route/$design.spef
+proc read_parasitics {spef} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
 }
+read_parasitics $out/route/$design.spef
 report_timing_summary "before the ECO" $out/eco/summary_before.txt
 
-# Setup is repaired by threshold-voltage swaps alone: a logic cell on a failing path takes its
-# SLVT twin, whose layout differs from the LVT cell only in its implant layers, so the routed
-# wires stay as they are. Repairs that move or add cells (eco-1, eco-2) need the detailed router
-# again, which stopped on pins without access points (DRT-1231) in every attempt.
+# Threshold-voltage swaps: a logic cell on a failing path takes its SLVT twin, whose layout differs
+# from the LVT cell only in its implant layers, so the routed wires stay as they are.
 proc slvt_twin {master} {
   if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
     return ""
@@ -37,47 +40,253 @@ proc swappable {inst} {
   return [expr {[slvt_twin $master] ne ""}]
 }
 set swapped {}
-for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
-  set candidates {}
-  foreach path_end [sta::find_timing_paths -path_delay max -group_path_count $vt_swap_paths \
-                      -endpoint_path_count 1 -slack_max $vt_swap_margin] {
-    foreach pin [[$path_end path] pins] {
-      set inst [$pin instance]
-      if {[swappable $inst]} {
-        dict set candidates [get_full_name $inst] $inst
+proc swap_failing {} {
+  global vt_swap_rounds vt_swap_paths vt_swap_margin swapped
+  for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
+    set candidates {}
+    foreach path_end [sta::find_timing_paths -path_delay max -group_path_count $vt_swap_paths \
+                        -endpoint_path_count 1 -slack_max $vt_swap_margin] {
+      foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {[swappable $inst]} {
+          dict set candidates [get_full_name $inst] $inst
+        }
       }
     }
+    if {![dict size $candidates]} {
+      break
+    }
+    dict for {name inst} $candidates {
+      set master [get_name [$inst liberty_cell]]
+      replace_cell $inst [lindex [get_lib_cells */[slvt_twin $master]] 0]
+      dict set swapped $name $master
+    }
+    puts [format "eco: round %d, %d cells to SLVT, setup WNS %.1f ps at SS" $round [dict size $candidates] \
+      [sta::worst_slack -scene ss -max]]
   }
-  if {![dict size $candidates]} {
-    break
+
+  # a swap that breaks hold at FF is undone
+  for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
+    set undone 0
+    foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $swapped $name]} {
+          replace_cell [$pin instance] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+          dict unset swapped $name
+          incr undone
+        }
+      }
+    }
+    if {!$undone} {
+      break
+    }
+    puts "eco: $undone swaps undone for hold"
   }
-  dict for {name inst} $candidates {
-    set master [get_name [$inst liberty_cell]]
-    replace_cell $inst [lindex [get_lib_cells */[slvt_twin $master]] 0]
-    dict set swapped $name $master
+}
+swap_failing
+
+# What the swaps leave, setup misses at SS and slew or capacitance violations, is repaired by
+# resizing and buffering, which needs the detailed router again.
+set setup_misses [llength [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                             -slack_max 0]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: after the swaps, $setup_misses setup endpoints below zero at SS, $electrical slew or capacitance violations"
+set eco_cells 0
+set rerouted 0
+
+# nets with a wire end on their own pin, at a gcell edge
+proc nets_split_on_pins {block} {
+  set bottom_level [[[$block getTech] findLayer [lindex $::signal_layers 0]] getRoutingLevel]
+  set grid [$block getGCellGrid]
+  set grid_x {}
+  foreach x [$grid getGridX] {
+    dict set grid_x $x 1
   }
-  puts [format "eco: round %d, %d cells to SLVT, setup WNS %.1f ps at SS" $round [dict size $candidates] \
-    [sta::worst_slack -scene ss -max]]
+  set grid_y {}
+  foreach y [$grid getGridY] {
+    dict set grid_y $y 1
+  }
+  set shapes {}
+  set nets {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      set master [$mterm getMaster]
+      set key "[$master getName]/[$mterm getName]"
+      if {![dict exists $shapes $key]} {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] >= $bottom_level} {
+              lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
+        }
+        dict set shapes $key $boxes
+      }
+      if {[llength [dict get $shapes $key]]} {
+        set inst [$iterm getInst]
+        lappend pins [list {*}[$inst getLocation] [$inst getOrient] [$master getWidth] [$master getHeight] \
+          [dict get $shapes $key]]
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    set layer ""
+    set split 0
+    while {!$split && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [[$decoder getLayer] getName]
+        continue
+      }
+      if {$opcode != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      lassign [$decoder getPoint_ext] x y extension
+      if {$extension != 0 || !([dict exists $grid_x $x] || [dict exists $grid_y $y])} {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin origin_x origin_y orient width height boxes
+        set local_x [expr {$x - $origin_x}]
+        set local_y [expr {$y - $origin_y}]
+        if {$orient in {MX R180}} {
+          set local_y [expr {$height - $local_y}]
+        }
+        if {$orient in {MY R180}} {
+          set local_x [expr {$width - $local_x}]
+        }
+        foreach box $boxes {
+          lassign $box box_layer x0 y0 x1 y1
+          if {$box_layer eq $layer && $local_x >= $x0 && $local_x <= $x1 && $local_y >= $y0 && $local_y <= $y1} {
+            set split 1
+          }
+        }
+      }
+    }
+    if {$split} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
-# a swap that breaks hold at FF is undone
-for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
-  set undone 0
-  foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
-      set name [get_full_name [$pin instance]]
-      if {[dict exists $swapped $name]} {
-        replace_cell [$pin instance] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
-        dict unset swapped $name
-        incr undone
+# pins of a net, and a cell's footprint, in which an SLVT twin counts as its LVT cell since its pins
+# are the same
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+proc footprint {inst} {
+  regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] {} cell
+  list $cell {*}[$inst getLocation] [$inst getOrient]
+}
+
+if {$setup_misses || $electrical} {
+  # cells and pins before the repair
+  set masters {}
+  set footprints {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set footprints [$inst getName] [footprint $inst]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # repair
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  set_dont_use [get_lib_cells $hold_cells]
+
+  # legalize new and resized cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # nets whose pins changed or moved
+  set reroute {}
+  set eco_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint $inst]} {
+      continue
+    }
+    incr eco_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] $net
       }
     }
   }
-  if {!$undone} {
-    break
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set reroute $name $net
+    }
   }
-  puts "eco: $undone swaps undone for hold"
+  set changed_nets [dict size $reroute]
+
+  # Nets whose wire ends on their own pin shape at a gcell edge lose their wires too. The router
+  # cuts wires at its worker edges, and where a cut falls on an M2 pin (D, SI or SE of a scan flop)
+  # with the access point across the edge, a later worker on that edge stops with DRT-1231.
+  set split_nets [nets_split_on_pins $block]
+  foreach net $split_nets {
+    dict set reroute [$net getName] $net
+  }
+  puts "eco: $eco_cells cells added, resized or moved, $changed_nets nets changed,\
+    [llength $split_nets] nets cut on a pin: [lmap net $split_nets {$net getName}]"
+
+  dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/eco/congestion.rpt
+  puts "eco: $rerouted nets lose their wires"
+
+  # detailed route of the open nets
+  detailed_route -droute_end_iter $route_iterations -output_drc $out/eco/drc.rpt -verbose 1
+  puts "eco: [llength [nets_split_on_pins $block]] nets cut on a pin after the route"
+
+  # parasitics of the new wires, then swaps for what the new wires cost
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $out/eco/resized.spef
+  read_parasitics $out/eco/resized.spef
+  report_timing_summary "after resizing" $out/eco/summary_resized.txt
+  swap_failing
 }
 puts "eco: [dict size $swapped] cells swapped to SLVT"
 
@@ -89,8 +298,30 @@ write_def $out/eco/$design.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $out/eco/$design.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/eco/$design.spef
+read_parasitics $out/eco/$design.spef
+# router markers of the last detailed route, the ECO's or the route stage's
+set drc_report [expr {[file exists $out/eco/drc.rpt] ? "$out/eco/drc.rpt" : "$out/route/drc.rpt"}]
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
 }
+# buffers between the scan_en port and the deepest scan flop
+proc enable_depth {net} {
+  set deepest 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set deepest [expr {max($deepest, 1 + [enable_depth [[$inst findITerm Y] getNet]])}]
+    }
+  }
+  return $deepest
+}
+set enable_buffers [enable_depth [[$block findBTerm scan_en] getNet]]
+puts "eco: scan_en reaches the scan flops through at most $enable_buffers buffers"
+
 report_path_classes $out/eco/paths.rpt
-report_timing_summary "after the ECO" $out/eco/summary.txt [list slvt_swaps [dict size $swapped]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco/electrical.rpt
+report_timing_summary "after the ECO" $out/eco/summary.txt [list slvt_swaps [dict size $swapped] eco_cells $eco_cells \
+  rerouted_nets $rerouted drc_violations $violations scan_enable_depth $enable_buffers]
