@@ -105,7 +105,7 @@ The plan was reviewed twice against the requirements, each time by reading alone
    * - F1
      - The rank channel has 5,708 um2 of rows once the tap halos beside the columns and the stores are taken off, not the 6,280 um2 of the plan. At the placement density of 0.62 and with one site of padding on each side of a cell it fills, and ``split_rank`` spills west past the west column: 894 of its 967 um2 of named registers lie in the loader area (fp-south). Its nets from ``sort_net`` then cross a column again, the cause of the setup miss in signoff-2.
      - high
-     - The setup miss at global route fell from -279 ps to -41 ps before repair even so (fp-south), so the full route judges whether the spill costs timing after extraction. If it does, the channel's capacity is raised next, not the density of the whole core.
+     - The setup miss at global route fell from -279 ps to -41 ps before repair even so (fp-south), and the routed block meets setup at SS after extraction with no negative slack (route-3), so the spill costs no timing and the channel is left as it is.
      - route-3, signoff-4
    * - F2
      - The channel is closed on all sides for rows and for M1 to M4, apart from a 4.9 um neck at x 171 to 176 um below the notch and the two 6.5 um column gaps, which carry wires only. Every net between the channel and the rest of the core crosses a column on M5 to M7 or passes the neck or a gap.
