@@ -279,15 +279,11 @@ if {$setup_misses || $electrical} {
   # detailed route of the open nets
   detailed_route -droute_end_iter $route_iterations -output_drc $out/eco/drc.rpt -verbose 1
   puts "eco: [llength [nets_split_on_pins $block]] nets cut on a pin after the route"
-
-  # parasitics of the new wires, then swaps for what the new wires cost
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $out/eco/resized.spef
-  read_parasitics $out/eco/resized.spef
-  report_timing_summary "after resizing" $out/eco/summary_resized.txt
-  swap_failing
 }
+
+# The database goes out straight after the route: extraction drops the router's patches (minimum
+# area and via enclosure), and a database written after it failed the kit's rules on thousands of
+# them (run eco-5).
 puts "eco: [dict size $swapped] cells swapped to SLVT"
 
 check_antennas -report_file $out/eco/antenna.rpt

@@ -51,4 +51,4 @@ missing = sorted(set(shown) - found)
 if missing:
     sys.exit(f"routed_image: no layer {', '.join(missing)} in {def_path}")
 view.zoom_fit()
-view.save_image(png_path, 1400, 900)
+view.save_image(png_path, 800, 515)

@@ -33,3 +33,4 @@ iter2,1834b2c with flow/scan_restitch.tcl,global route,0.0,0.0,-24.2,0,,
 cts-5,89a82a7,clock tree,0.0,0.0,0.0,,,21636.8
 eco-4,834ab0d with flow/experiments/eco_resize.tcl,ECO with detailed route,-103.0,-7820.0,0.0,,16,
 route-3,89a82a7,detailed route,0.0,0.0,-0.3,0,0,21666.4
+eco-5,5b6306a,ECO with detailed route,0.0,0.0,0.0,,0,21673.6
