@@ -34,3 +34,4 @@ cts-5,89a82a7,clock tree,0.0,0.0,0.0,,,21636.8
 eco-4,834ab0d with flow/experiments/eco_resize.tcl,ECO with detailed route,-103.0,-7820.0,0.0,,16,
 route-3,89a82a7,detailed route,0.0,0.0,-0.3,0,0,21666.4
 eco-5,5b6306a,ECO with detailed route,0.0,0.0,0.0,,0,21673.6
+signoff-4,5b6306a,sign-off,18.6,0.0,1.5,0,31175,21673.6
