@@ -6,46 +6,46 @@ Every link but AXI4-Lite is on ``clk``. A transfer takes place on a rising edge 
 Ports
 -----
 
-============================ ===== ===== ======= ========== ===========================================
-Port                         Dir   Bits  Clock   Edge       Function
-============================ ===== ===== ======= ========== ===========================================
-clk                          in    1     .       south      core clock
-ctl_clk                      in    1     .       south      control clock, 2:1 from clk
-rst_n                        in    1     .       south      core reset, active low, asynchronous
-ctl_rst_n                    in    1     .       south      control reset, active low, asynchronous
-ref_tdata                    in    128   clk     west       16 reference samples, sample i in [8i+7:8i]
-ref_tvalid                   in    1     clk     west
-ref_tlast                    in    1     clk     west       last beat of a candidate's reference
-ref_tready                   out   1     clk     west
-cand_data                    in    48    clk     west       header or candidate beat
-cand_valid                   in    1     clk     west
-cand_ready                   out   1     clk     west
-tmpl_data                    in    64    clk     north      8 template samples, sample i in [8i+7:8i]
-tmpl_last                    in    1     clk     north      last beat of a unit's template
-tmpl_valid                   in    1     clk     north
-tmpl_ready                   out   1     clk     north
-syn_data                     in    16    clk     notch      syntax word
-syn_valid                    in    1     clk     notch
-syn_ready                    out   1     clk     notch
-blend_data                   out   104   clk     south      blend beat
-blend_valid                  out   1     clk     south
-blend_ready                  in    1     clk     south
-csr_awaddr                   in    8     ctl_clk south      AXI4-Lite write address
-csr_awvalid, csr_awready     in/out 1    ctl_clk south
-csr_wdata                    in    32    ctl_clk south
-csr_wstrb                    in    4     ctl_clk south      byte 0 alone is used
-csr_wvalid, csr_wready       in/out 1    ctl_clk south
-csr_bresp                    out   2     ctl_clk south
-csr_bvalid, csr_bready       out/in 1    ctl_clk south
-csr_araddr                   in    8     ctl_clk south
-csr_arvalid, csr_arready     in/out 1    ctl_clk south
-csr_rdata                    out   32    ctl_clk south
-csr_rresp                    out   2     ctl_clk south
-csr_rvalid, csr_rready       out/in 1    ctl_clk south
-scan_en                      in    1     .       south      shift enable, also the clock gates' test enable
-scan_in                      in    8     .       south      chain inputs
-scan_out                     out   8     .       south      chain outputs
-============================ ===== ===== ======= ========== ===========================================
+============================ ======= ===== ======= ========== ===========================================
+Port                         Dir     Bits  Clock   Edge       Function
+============================ ======= ===== ======= ========== ===========================================
+clk                          in      1     .       south      core clock
+ctl_clk                      in      1     .       south      control clock, 2:1 from clk
+rst_n                        in      1     .       south      core reset, active low, asynchronous
+ctl_rst_n                    in      1     .       south      control reset, active low, asynchronous
+ref_tdata                    in      128   clk     west       16 reference samples, sample i in [8i+7:8i]
+ref_tvalid                   in      1     clk     west
+ref_tlast                    in      1     clk     west       last beat of a candidate's reference
+ref_tready                   out     1     clk     west
+cand_data                    in      48    clk     west       header or candidate beat
+cand_valid                   in      1     clk     west
+cand_ready                   out     1     clk     west
+tmpl_data                    in      64    clk     north      8 template samples, sample i in [8i+7:8i]
+tmpl_last                    in      1     clk     north      last beat of a unit's template
+tmpl_valid                   in      1     clk     north
+tmpl_ready                   out     1     clk     north
+syn_data                     in      16    clk     notch      syntax word
+syn_valid                    in      1     clk     notch
+syn_ready                    out     1     clk     notch
+blend_data                   out     104   clk     south      blend beat
+blend_valid                  out     1     clk     south
+blend_ready                  in      1     clk     south
+csr_awaddr                   in      8     ctl_clk south      AXI4-Lite write address
+csr_awvalid, csr_awready     in/out  1     ctl_clk south
+csr_wdata                    in      32    ctl_clk south
+csr_wstrb                    in      4     ctl_clk south      byte 0 alone is used
+csr_wvalid, csr_wready       in/out  1     ctl_clk south
+csr_bresp                    out     2     ctl_clk south
+csr_bvalid, csr_bready       out/in  1     ctl_clk south
+csr_araddr                   in      8     ctl_clk south
+csr_arvalid, csr_arready     in/out  1     ctl_clk south
+csr_rdata                    out     32    ctl_clk south
+csr_rresp                    out     2     ctl_clk south
+csr_rvalid, csr_rready       out/in  1     ctl_clk south
+scan_en                      in      1     .       south      shift enable, also the clock gates' test enable
+scan_in                      in      8     .       south      chain inputs
+scan_out                     out     8     .       south      chain outputs
+============================ ======= ===== ======= ========== ===========================================
 
 Candidate link
 --------------
@@ -152,14 +152,14 @@ CTRL is in the control domain and is reset by ``ctl_rst_n``. STATUS, ERROR and U
 Requests that meet
 ------------------
 
-================================================= ===========================================================================================
-Requests                                          Outcome
-================================================= ===========================================================================================
-selector and Rank stage on the result store       The selector reads in the cycle after it accepts a word, and the Rank stage's write waits one cycle. No entry is lost and the ranking is unchanged.
-selector and candidate intake on the candidate store The selector reads in the second and third cycles after it accepts a word. Intake writes wait, and ``cand_ready`` falls if the skid buffer fills.
-AXI4-Lite write and read of one register          Write and read channels are served in the same cycle. A read accepted in the cycle in which a write to the same register is accepted returns the value before the write.
-AXI4-Lite write address before write data         The slave accepts AW and W together, so each waits for the other. ``csr_awready`` and ``csr_wready`` are high together.
-syntax word against an unfinished unit            ``syn_ready`` stays low until the unit's result and rank pages are full. The word waits at the port.
-syntax word with a wrong sequence number or index The word is accepted, the ERROR bit is set and the block halts.
-reference or template beats before their header   They wait in the skid buffer, and the ready falls once it is full.
-================================================= ===========================================================================================
+===================================================== ===========================================================================================
+Requests                                              Outcome
+===================================================== ===========================================================================================
+selector and Rank stage on the result store           The selector reads in the cycle after it accepts a word, and the Rank stage's write waits one cycle. No entry is lost and the ranking is unchanged.
+selector and candidate intake on the candidate store  The selector reads in the second and third cycles after it accepts a word. Intake writes wait, and ``cand_ready`` falls if the skid buffer fills.
+AXI4-Lite write and read of one register              Write and read channels are served in the same cycle. A read accepted in the cycle in which a write to the same register is accepted returns the value before the write.
+AXI4-Lite write address before write data             The slave accepts AW and W together, so each waits for the other. ``csr_awready`` and ``csr_wready`` are high together.
+syntax word against an unfinished unit                ``syn_ready`` stays low until the unit's result and rank pages are full. The word waits at the port.
+syntax word with a wrong sequence number or index     The word is accepted, the ERROR bit is set and the block halts.
+reference or template beats before their header       They wait in the skid buffer, and the ready falls once it is full.
+===================================================== ===========================================================================================

@@ -61,7 +61,7 @@ so v is 12 bits in 1/16-sample units, at most 4080.
 Costs
 ~~~~~
 
-The difference at (p, r) is d = |v - 16 T|, where T is the current template's sample at position p of line r (top row r or left column r). Costs are in 1/16-sample units and nothing saturates:
+The difference at (p, r) is d = ``|v - 16 T|``, where T is the current template's sample at position p of line r (top row r or left column r). Costs are in 1/16-sample units and nothing saturates:
 
 ============================================ ======
 Quantity                                     Bits
@@ -123,7 +123,7 @@ The split is evaluated at the unit's edge, and the result holds for all four tem
 * top edge: k = sigma dx and b = sigma ((2 ox + 1) dx + (2 oy - 1) dy),
 * left edge: k = sigma dy and b = sigma ((2 ox - 1) dx + (2 oy + 1) dy),
 
-and position p is in part A when 2 k p + b >= 0. Let |k| = 2^e. The edge is cut at c, with positions 0 to c - 1 on one side and c to N - 1 on the other:
+and position p is in part A when 2 k p + b >= 0. Let ``|k|`` = 2^e. The edge is cut at c, with positions 0 to c - 1 on one side and c to N - 1 on the other:
 
 ============ ========================================== ====================
 Slope        Cut c, clamped to 0 .. N                   Positions 0 .. c - 1
@@ -165,14 +165,14 @@ Pipeline
 
 Four stages work on four different units at once and pass them on in order. They are joined by double-buffered stores, called pages. A page has a full flag that its producer sets when the unit is complete and its consumer clears after its last read. A producer with no free page stalls, and the stall reaches the link as ready low.
 
-============ =================================================== ================================== ==============================
-Stage        Work                                                Reads                              Writes
-============ =================================================== ================================== ==============================
-Load         header and candidates; reference and template beats cand, ref and tmpl links             candidate store, unit queue, window half, template page
-Cost         window read, lanes, prefix accumulation             window half, template page, queue  edge-cost page (top and left)
-Rank         split evaluation, sorting, split ranking            edge-cost page, queue              result page, rank page
+============ =================================================== ======================================== ==============================
+Stage        Work                                                Reads                                    Writes
+============ =================================================== ======================================== ==============================
+Load         header and candidates; reference and template beats cand, ref and tmpl links                 candidate store, unit queue, window half, template page
+Cost         window read, lanes, prefix accumulation             window half, template page, queue        edge-cost page (top and left)
+Rank         split evaluation, sorting, split ranking            edge-cost page, queue                    result page, rank page
 Select       one lookup for each syntax word                     result page, rank page, candidate store  blend buffer
-============ =================================================== ================================== ==============================
+============ =================================================== ======================================== ==============================
 
 Units and slots
 ~~~~~~~~~~~~~~~

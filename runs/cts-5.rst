@@ -1,5 +1,5 @@
 cts-5: scan chains stitched by clock leaf after the regions are cut
-==================================================================
+===================================================================
 
 The clock-tree stage now writes two reports (``flow/tree_report.tcl``): the hold buffers of the
 stage by class, each chain traced from its start point to its endpoint, and the clock arrival at

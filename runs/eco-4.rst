@@ -1,5 +1,5 @@
 eco-4: the resizing ECO routes clean once nets cut on their own pin are routed again
-===================================================================================
+====================================================================================
 
 Run eco-4 (``flow/experiments/eco_resize.tcl`` on the route-2 database of commit 834ab0d, six
 threads) repeated the resizing ECO of eco-2 and looked first for the cause of its DRT-1231 stops.

@@ -1,5 +1,5 @@
 fp-south and fp-north: the rank pipeline in one channel between the edge-cost columns
-===================================================================================
+=====================================================================================
 
 Both runs took the frozen netlist through the new floorplan, power grid, scan, placement and the
 clock tree (``make cts THREADS=7``), then the global route with setup repair of

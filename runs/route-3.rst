@@ -1,5 +1,5 @@
 route-3: the new floorplan routes clean and meets setup and hold after extraction
-================================================================================
+=================================================================================
 
 Run route-3 (commit 89a82a7 and the ECO-stage commit 5b6306a, ``make route THREADS=8``; the
 detailed route was held for eight minutes while another router ran) routed the cts-5 database of

@@ -35,3 +35,5 @@ eco-4,834ab0d with flow/experiments/eco_resize.tcl,ECO with detailed route,-103.
 route-3,89a82a7,detailed route,0.0,0.0,-0.3,0,0,21666.4
 eco-5,5b6306a,ECO with detailed route,0.0,0.0,0.0,,0,21673.6
 signoff-4,5b6306a,sign-off,18.6,0.0,1.5,0,31175,21673.6
+eco-6,199bde4,ECO with detailed route,0.0,0.0,0.0,,0,21673.6
+signoff-5,d9b0581,sign-off (SIGNOFF PASS),18.6,0.0,1.5,0,0,21673.6

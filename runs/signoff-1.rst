@@ -1,5 +1,5 @@
 signoff-1: first whole sign-off run on the routed block
-========================================================
+=======================================================
 
 Run signoff-1 is ``make signoff THREADS=8 SIGNOFF_JOBS=8`` on commit 404db8b, on the database of
 route-2 and eco-3 after fill and GDS (run final-1) and the hand-off views. It took 22 minutes:

@@ -1,5 +1,5 @@
 signoff-2 and signoff-3: the sign-off run is OPEN with every miss listed
-=======================================================================
+========================================================================
 
 Run signoff-2 is ``signoff run signoff/gpmr.toml -j 8 --record`` on the tree of commit 29abae4
 (the routed design of signoff-1, with ``signoff/pending`` holding one row for each miss). It wrote

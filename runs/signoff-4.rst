@@ -1,5 +1,5 @@
 signoff-4: the new floorplan meets timing, slew and IR drop; DRC fails on patches lost in the ECO
-===============================================================================================
+=================================================================================================
 
 Run signoff-4 is ``make signoff THREADS=8`` on commit 5b6306a: the final stage, the hand-off views
 and ``signoff run signoff/gpmr.toml`` on the eco-5 database, then the project's own checks. The

@@ -2,13 +2,13 @@
 
 GPMR is the geometric-partition merge-candidate template reorderer of an 8K video decoder. For every coding unit in geometric partitioning mode it interpolates the reference templates of up to eight uni-prediction merge candidates, costs them against the unit's reconstructed template, ranks the 64 split modes by their best pair of distinct candidates, and answers each signaled split and merge index with the two candidates' motion for the blender. It is one flat block, `gpmr`, on ASAP7 at 1.1 GHz with 24 SRAM macros, built with six interpolation lanes.
 
-![routed layout, run final-1](runs/final-1.png)
+![routed layout, run final-3](runs/final-3.png)
 
-The picture is the routed database of run final-1: the L-shaped die with the entropy decoder's notch at the northeast, the sixteen window banks and two template stores in four columns at the west with the lanes between the inner columns, the four edge-cost stores as two columns south of the middle, and the result and candidate stores at the east edge. Cell outlines, fillers included, are grey and hide the wires between the rows. Over the macros the signal wires show, from M2 (light) to M7 (dark), with the M9 supply straps in yellow: the dense M6 over the edge-cost columns and the M7 bands beside them are the detours that limit setup.
+The picture is the routed database of run final-3: the L-shaped die with the entropy decoder's notch at the northeast, the sixteen window banks and two template stores in four columns at the west with the lanes between the inner columns, and the four edge-cost stores in two columns under the notch. The rank pipeline (`split_eval`, `sort_net`, `split_rank`, `selector`) fills the channel between those columns, with the result and candidate stores at its south end beside the blender pins. Cell outlines, fillers included, are grey and hide the wires between the rows. Over the macros the signal wires show, from M2 (light) to M7 (dark), with the M9 supply straps in yellow.
 
 ## Status
 
-The block is not signed off. The RTL is frozen at commit 834ab0d. The first full pass has run from a clean build to GDS and the hand-off views, and the whole sign-off run on that layout, in both modes at SS, TT and FF, gave `SIGNOFF OPEN` (run signoff-2): 24 checks pass, and slack, electrical, routing and IR drop stay open. `make signoff` (run signoff-3) gave the same verdict, and the project's own checks passed in it on the routed design. Each miss stands in `signoff/pending` with its figure and cause, and they are the next work. The figures below are from the tree of commit 29abae4, which is the routed design of runs route-2, eco-3 and final-1.
+The block passes the sign-off command: `signoff run signoff/gpmr.toml` gave `SIGNOFF PASS` with 28 checks passed in both modes at SS, TT and FF (run signoff-5, commit d9b0581, on the database of runs cts-5, route-3, eco-6 and final-3), and the project's own checks passed on the same database (run own-checks-2). `signoff/pending` is empty. The RTL is frozen at commit 834ab0d. One uninterrupted `make signoff` from a clean clone is the last step before release. The figures below come from the tree of commit d9b0581, whose flow files are those of commit 199bde4.
 
 ## Targets and results
 
@@ -16,36 +16,37 @@ Figures come from the runs named, at the commit given. Runs are listed in `runs/
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| setup, func, SS, 909 ps, 5% OCV | no negative slack | -248.4 ps, 104 of 20,624 endpoints, TNS -8.86 ns: open | signoff-2, 29abae4 |
-| setup, func, TT and FF | no negative slack | +30.2 ps at TT, met at FF | signoff-2, 29abae4 |
-| hold, func and shift, SS, TT, FF | no negative slack | met, worst +1.8 ps | signoff-2, 29abae4 |
-| shift mode, 100 MHz | no negative slack | setup and hold met | signoff-2, 29abae4 |
-| port budgets | the specification's per interface | met: port setup and hold pass in both modes | signoff-2, 29abae4 |
-| clock skew at port registers | within 5% of the period (45.5 ps) | 32.8 ps at SS (clk), 10.2 ps (ctl_clk) | signoff-2, 29abae4 |
-| clock-pin slew at TT | at most 60 ps | 46.2 ps | signoff-2, 29abae4 |
-| slew, capacitance, fanout | Liberty's limits | capacitance and fanout met; 43 pins at SS over the 320 ps slew limit, worst 348.5 ps: open | signoff-2, 29abae4 |
-| port buffers | a buffer at each switching port | scan_out[0] to scan_out[7] have none: open | signoff-2, 29abae4 |
-| cell count | about 48,000 (ceiling 96,000) | 55,224 after synthesis (signoff-2), 62,107 routed (signoff-3) | 29abae4 |
+| setup, func, SS, 909 ps, 5% OCV | no negative slack | +18.6 ps | signoff-5, d9b0581 |
+| setup, func, TT and FF | no negative slack | +158.0 ps at TT, +208.0 ps at FF | signoff-5, d9b0581 |
+| hold, func and shift, SS, TT, FF | no negative slack | met, worst +1.5 ps (shift, FF) | signoff-5, d9b0581 |
+| shift mode, 100 MHz | no negative slack | setup +898 ps at SS, hold met | signoff-5, d9b0581 |
+| port budgets | the specification's per interface | met in both modes | signoff-5, d9b0581 |
+| clock skew at port registers | within 5% of the period (45.5 ps) | 29.5 ps | signoff-5, d9b0581 |
+| clock-pin slew at TT | at most 60 ps | 39.4 ps | signoff-5, d9b0581 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at SS, TT and FF | signoff-5, d9b0581 |
+| port buffers | a buffer at each switching port | present at every port, `scan_out` included | signoff-5, d9b0581 |
+| cell count | about 48,000 (ceiling 96,000) | 55,224 after synthesis, 58,873 routed | signoff-5, d9b0581 |
 | lanes | 6 to 12, nearest 48,000 cells | 6 | trial synthesis, see below |
-| SLVT share | at most 25% of cells | 10.7% routed | signoff-3, 29abae4 |
-| utilization | 52% starting figure | 54.3% of the L core after placement | place-7, 834ab0d |
-| static IR drop (estimate) | at most 2.5% a rail | VDD 2.83%, VSS 3.24%, at the candidate store: open | signoff-2, 29abae4 |
-| power on the workload (estimate) | recorded | 129.8 mW at TT, 113.4 mW of it in the SRAMs | signoff-2, 29abae4 |
-| DRC | no error beyond a stock block's | clean in the deck's sample of 101 windows; the router's 16 M4 spacing markers at abutted macros are open | signoff-2, 29abae4 |
-| LVS | every pin and port on its net | passes (no device extraction in this kit) | signoff-2, 29abae4 |
-| routing layers | signals on M2 to M7 | passes | signoff-2, 29abae4 |
-| equivalence, RTL against netlist | proved | passes, with scan_en at 0 | signoff-2, 29abae4 |
-| gate simulation | every bench run on both netlists | passes on the synthesized and the final netlist | signoff-2, 29abae4 |
-| coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | signoff-2, 29abae4 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one set aside by rule), 17 of 20 | signoff-2, 29abae4 |
-| 64x64 unit period x lanes (unit64_cycles) | at most 5760 | 704 x 6 = 4224 | signoff-2 (goals), 29abae4 |
-| select latency (select_cycles) | at most 5 cycles | 4 | signoff-2 (goals), 29abae4 |
-| window read (window_read_cycles) | 1 cycle | 1 | signoff-2 (goals), 29abae4 |
-| scan chains | eight, balanced, flushed | 1,085 to 1,086 flops each; the shift simulation of the final netlist passes | signoff-3, 29abae4 |
-| four-state check | no unknown control output after reset | passes | signoff-3, 29abae4 |
-| withdrawn macro | no instance of fakeram_256x64 | none in the kit copy, netlists, DEF or views | signoff-3, 29abae4 |
+| SLVT share | at most 25% of cells | 9.8% routed | own-checks-2, d9b0581 |
+| utilization | 52% starting figure | 54.1% of the L core after placement | place stage of cts-5, 89a82a7 |
+| static IR drop (estimate) | at most 2.5% a rail | VDD 1.27% (8.9 mV), VSS 1.19% | signoff-5, d9b0581 |
+| power on the workload (estimate) | recorded | 129.3 mW at TT, 113.4 mW of it in the SRAMs | signoff-5, d9b0581 |
+| DRC | no error beyond a stock block's | passes in the deck's sample of 101 windows; no router marker | signoff-5, d9b0581 |
+| LVS | every pin and port on its net | passes (no device extraction in this kit) | signoff-5, d9b0581 |
+| routing layers and rules | signals on M2 to M7, the router's rules | passes | signoff-5, d9b0581 |
+| equivalence, RTL against netlist | proved | passes, with scan_en at 0 | signoff-5, d9b0581 |
+| gate simulation | every bench run on both netlists | passes on the synthesized and the final netlist | signoff-5, d9b0581 |
+| coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | signoff-5, d9b0581 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20) | signoff-5, d9b0581 |
+| 64x64 unit period x lanes (unit64_cycles) | at most 5760 | 704 x 6 = 4224 | signoff-5 (goals), d9b0581 |
+| select latency (select_cycles) | at most 5 cycles | 4 | signoff-5 (goals), d9b0581 |
+| window read (window_read_cycles) | 1 cycle | 1 | signoff-5 (goals), d9b0581 |
+| die outline | 46,400 to 46,450 um2 | 46,441 um2, frozen | signoff-5, d9b0581 |
+| scan chains | eight, balanced, flushed | 1,085 to 1,086 flops each; the shift simulation of the final netlist passes | own-checks-2, d9b0581 |
+| four-state check | no unknown control output after reset | passes | own-checks-2, d9b0581 |
+| withdrawn macro | no instance of fakeram_256x64 | none in the kit copy, netlists, DEF or views | own-checks-2, d9b0581 |
 
-Trial synthesis of commit 771e1ce gave 55,978 cells at six lanes, 57,700 at eight and 66,197 at twelve (`make synth LANES=N`), so six lanes lie nearest the planned 48,000. The count stays above the plan because the ranking, sorting and lane logic came out larger than estimated, and because synthesis maps for delay at 909 ps. The frozen RTL gives 55,224 cells after synthesis, and clock-gate clones, 3,431 hold buffers from the clock-tree stage and repair buffers bring the routed block to 62,107 (run signoff-3, SLVT check).
+Trial synthesis of commit 771e1ce gave 55,978 cells at six lanes, 57,700 at eight and 66,197 at twelve (`make synth LANES=N`), so six lanes lie nearest the planned 48,000. The count stays above the plan because the ranking, sorting and lane logic came out larger than estimated, and because synthesis maps for delay at 909 ps. The frozen RTL gives 55,224 cells after synthesis. Clock-gate clones, 958 hold buffers from the clock-tree stage (3,431 before the chains were stitched again by clock leaf, run cts-5), the route stage's repairs and the ECO bring the routed block to 58,873 (run signoff-4).
 
 ## RTL freeze
 
@@ -58,22 +59,22 @@ The frozen outline follows from the frozen netlist at the specification's 52% ut
 | die polygon (um) | (0, 0), (272.592, 0), (272.592, 102.330), (177.174, 102.330), (177.174, 170.370), (0, 170.370) |
 | bounding box | 272.592 x 170.370 um, 46,441 um2 |
 | die area, less the notch | 39,949 um2 |
-| core area | 38,997 um2, 54.3% filled after placement |
+| core area | 38,997 um2, 54.1% filled after placement |
+
+## Floorplan and closure
+
+The first full pass missed setup at SS by 248 ps, because the sorting network and the ranking logic were placed on both sides of the edge-cost columns and their nets detoured above them (runs/route-2.rst). The edge-cost columns now stand against the window cluster and against the east edge, and the 67 um channel between them holds the whole rank pipeline with no macro between its stages. At global route the same repair took setup from -41 ps to met, where the old floorplan went from -279 to -131 ps (runs/fp-south.rst). Macros in a column stand one M4 pitch apart, which removed the 16 router markers at their lowest pins. The route stage repairs setup on the global routes without buffer removal, whose undo made the router's usage counter wrap (GRT-0229, runs/route-2.rst). The clock-tree stage stitches the scan chains again by clock region and gate, which cut its hold buffers from 3,431 to 958 (runs/cts-5.rst). The ECO stage swaps threshold voltages first and resizes with an incremental detailed route only when misses remain, and it routes afresh every net whose wire the router had cut on the net's own pin, the cause of the DRT-1231 stops of earlier ECOs (runs/eco-4.rst). A floorplan review of the new plan is in the design review table (F1 to F5).
 
 ## What is closed and what is open
 
-Closed: the specification, interface description and design review table; the reference model and its cases; the RTL of every unit at six lanes, now frozen; the self-checking testbench with its runs and the window-map test; constraints for both modes; the flow from synthesis through placement, scan stitching, both clock trees, routing, an ECO stage, fill, GDS and the hand-off views, all in the Makefile; the whole sign-off run on the routed block in both modes at SS, TT and FF, recorded in `runs/signoff.csv`; the project's own checks on the routed design (scan shift simulation of the final netlist, four-state check, withdrawn macro, SLVT share, floorplan), each seen to reject a bad input (`make check-bad-inputs`, run own-checks-1); coverage and mutants in CI.
+Closed: the specification, interface description, design review table and integration notes; the reference model and its cases; the RTL of every unit at six lanes, now frozen; the self-checking testbench with its runs, the window-map test and the prefix accumulator's unit test; constraints for both modes; the flow from synthesis through placement, scan stitching, both clock trees, routing, the ECO stage, fill, GDS and the hand-off views with the pin table, all in the Makefile; the whole sign-off run on the routed block, `SIGNOFF PASS` (run signoff-5, recorded in `runs/signoff.csv`); the project's own checks on the routed design, each seen to reject a bad input (`make check-bad-inputs`, run own-checks-1, with the prefix accumulator's case added since); coverage and mutants in CI.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-- Setup at SS misses by 248.4 ps on 104 endpoints. The sorting network and ranking logic were placed on both sides of the edge-cost columns, although the specification's floorplan puts them east of the columns, and their nets detour above the columns, where M6 is the only free horizontal layer (runs/route-2.rst). Setup repair at global route took the estimate from -279 to -83 ps in an experiment, but at the route stage's margin it stops on GRT-0229, which comes from its buffer removal: with `-skip_buffer_removal` it completes at -131.3 ps (run exp-gr-b), and an ECO that resizes cells stopped on DRT-1231 in the detailed router (runs/eco-2.rst). The ECO stage now swaps threshold voltages only (runs/eco-3.rst). The next steps are setup repair at global route without buffer removal, and a placement region for the rank-and-select logic.
-- Slew on 43 pins at SS, up to 348.5 ps against 320, on the same detoured nets.
-- The eight `scan_out` ports have no port buffer, since stitching adds the chains' output gates after the port buffers.
-- Sixteen M4 spacing markers where a macro's lowest pin meets the macro that abuts it in its column.
-- Static IR drop of 2.83% (VDD) and 3.24% (VSS) at the candidate store on the east edge, an estimate on the SRAMs' typical-only models.
-- The 6.55 um strip between the east edge-cost column and the notch, which the floorplan rule allows only with a hard blockage (the project's floorplan check lists it as open).
+- One uninterrupted `make signoff` from a clean clone of the release commit, to be recorded as release-1.0.
+- The clock tree's insertion delay is 385 ps at SS, 42% of the period, with 7 to 10 buffers from the port to each gate, and 57 ps of it lies in front of the root buffer because the SDC drives the clock port with a BUFx2 (runs/cts-5.rst). It was reported by part of the tree and not shortened.
 
-Weaknesses found on the way and not yet settled: the `scan_en` tree reaches the chains' output gates through up to 18 buffers after routing repair (timed in shift mode only, at 10 ns); four mutants survive the bench, and a bench run of each on a mutated copy of the RTL showed that none can change a port (runs/signoff-2.rst); the SRAMs are black boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and the DRC deck samples 101 of 504 windows.
+Weaknesses found on the way and not settled: four mutants survive the bench (5, 92, 102 and 109). Mutant 5 writes a non-zero edge-cost field for a missing candidate slot, which no port can show because `split_eval` takes missing slots as the highest cost; the prefix accumulator's unit test rejects it, and the bench, which may not look inside the block, still lets it pass. A bench run of each of the other three on a mutated copy of the RTL showed that none can change a port (runs/signoff-2.rst). `scan_en` is built as a balanced tree at placement, and the later electrical and hold repairs leave it eight buffers deep (run eco-6); sign-off holds it constant in both modes, so its transition is not timed. The SRAMs are black boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and the DRC deck samples 101 of 504 windows. The Liberty views read more slack at the boundary than the block's own sign-off (doc/integration.rst). The incremental detailed route of the ECO stage revisits the whole design in its first iterations and takes about 20 minutes.
 
 ## Tools
 
@@ -81,16 +82,17 @@ The project needs the installed `signoff` command, which is its sign-off. It als
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-checks, the window-map test, `signoff run signoff/gpmr.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, SLVT and withdrawn-macro checks, the four-state check and the scan shift simulation, and ends with a line of passed and failed steps. On a clean clone of commit 61231ac it printed `10 passed, 0 failed` after 11 minutes at eight threads.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-checks, the window-map and prefix-accumulator unit tests, `signoff run signoff/gpmr.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, SLVT and withdrawn-macro checks, the four-state check and the scan shift simulation, and ends with a line of passed and failed steps. On a clean clone of commit 5b6306a it printed `11 passed, 0 failed` after 15 minutes at six threads, beside a routing run.
 
 | Command | Result |
 |---|---|
 | `make place` | restricted kit, synthesis, floorplan, power grid, scan flops and placement under `build/flow/` |
-| `make views` | clock tree, routing, ECO, fill and GDS, and the hand-off views (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of each mode) under `build/flow/views/` |
-| `make signoff` | the flow to the views, `signoff run signoff/gpmr.toml` in full, and the project's own checks on the routed design; it passes only on SIGNOFF PASS and takes about an hour and a half at eight threads, half of it in detailed routing |
+| `make views` | clock tree, routing, ECO, fill and GDS, and the hand-off views (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of each mode, pin table) under `build/flow/views/` |
+| `make signoff` | the flow to the views, `signoff run signoff/gpmr.toml` in full, and the project's own checks on the routed design; it passes only on SIGNOFF PASS and takes about two and a half hours at eight threads, most of it in the two detailed routes |
 | `make check-bad-inputs` | each of the project's own checks on a planted bad input, which it must reject |
 | `make synth LANES=8` | a trial synthesis at another lane count under `build/flow/lanes8/` |
 | `make test-window-map` | the window-bank mapping test |
+| `make test-prefix-accum` | the prefix accumulator's unit test: running prefixes, and zero in the fields of missing candidate slots |
 | `make xcheck`, `make scan-sim` | the four-state check and the scan shift simulation |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
