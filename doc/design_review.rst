@@ -106,7 +106,7 @@ The plan was reviewed twice against the requirements, each time by reading alone
      - The rank channel has 5,708 um2 of rows once the tap halos beside the columns and the stores are taken off, not the 6,280 um2 of the plan. At the placement density of 0.62 and with one site of padding on each side of a cell it fills, and ``split_rank`` spills west past the west column: 894 of its 967 um2 of named registers lie in the loader area (fp-south). Its nets from ``sort_net`` then cross a column again, the cause of the setup miss in signoff-2.
      - high
      - The setup miss at global route fell from -279 ps to -41 ps before repair even so (fp-south), and the routed block meets setup at SS after extraction with no negative slack (route-3), so the spill costs no timing and the channel is left as it is.
-     - route-3, signoff-4
+     - route-3, signoff-5
    * - F2
      - The channel is closed on all sides for rows and for M1 to M4, apart from a 4.9 um neck at x 171 to 176 um below the notch and the two 6.5 um column gaps, which carry wires only. Every net between the channel and the rest of the core crosses a column on M5 to M7 or passes the neck or a gap.
      - medium
@@ -125,5 +125,5 @@ The plan was reviewed twice against the requirements, each time by reading alone
    * - F5
      - Static IR drop could not be estimated from the placed database: the grid solver with the technology LEF's resistances gave figures above 100%.
      - low
-     - The drop is judged by the sign-off run on the routed block. The candidate store, which measured 3.24% on VSS at the east edge, now stands under an M7 to M9 strap in the channel.
-     - sign-off ir check of signoff-4
+     - The drop is judged by the sign-off run on the routed block. The candidate store, which measured 3.24% on VSS at the east edge, now stands under an M7 to M9 strap in the channel, and the worst drop there is 1.27% on VDD and 1.19% on VSS (estimates).
+     - sign-off ir check of signoff-5
