@@ -37,3 +37,4 @@ eco-5,5b6306a,ECO with detailed route,0.0,0.0,0.0,,0,21673.6
 signoff-4,5b6306a,sign-off,18.6,0.0,1.5,0,31175,21673.6
 eco-6,199bde4,ECO with detailed route,0.0,0.0,0.0,,0,21673.6
 signoff-5,d9b0581,sign-off (SIGNOFF PASS),18.6,0.0,1.5,0,0,21673.6
+release-1.0,dace6af from a clean clone,make signoff (SIGNOFF PASS),18.6,0.0,1.5,0,0,21673.6

@@ -8,7 +8,7 @@ The picture is the routed database of run final-3: the L-shaped die with the ent
 
 ## Status
 
-The block passes the sign-off command: `signoff run signoff/gpmr.toml` gave `SIGNOFF PASS` with 28 checks passed in both modes at SS, TT and FF (run signoff-5, commit d9b0581, on the database of runs cts-5, route-3, eco-6 and final-3), and the project's own checks passed on the same database (run own-checks-2). `signoff/pending` is empty. The RTL is frozen at commit 834ab0d. One uninterrupted `make signoff` from a clean clone is the last step before release. The figures below come from the tree of commit d9b0581, whose flow files are those of commit 199bde4.
+The block is signed off. `make signoff` from a clean clone gave `SIGNOFF PASS` with 29 checks passed in both modes at SS, TT and FF, and every one of the project's own checks passed (run release-1.0). `signoff run signoff/gpmr.toml --release` gave the same verdict with nothing open, and `signoff/pending` is empty. The RTL is frozen at commit 834ab0d. The figures below come from run signoff-5 at commit d9b0581, on the database of runs cts-5, route-3, eco-6 and final-3, which the clean build reproduced exactly.
 
 ## Targets and results
 
@@ -67,14 +67,15 @@ The first full pass missed setup at SS by 248 ps, because the sorting network an
 
 ## What is closed and what is open
 
-Closed: the specification, interface description, design review table and integration notes; the reference model and its cases; the RTL of every unit at six lanes, now frozen; the self-checking testbench with its runs, the window-map test and the prefix accumulator's unit test; constraints for both modes; the flow from synthesis through placement, scan stitching, both clock trees, routing, the ECO stage, fill, GDS and the hand-off views with the pin table, all in the Makefile; the whole sign-off run on the routed block, `SIGNOFF PASS` (run signoff-5, recorded in `runs/signoff.csv`); the project's own checks on the routed design, each seen to reject a bad input (`make check-bad-inputs`, run own-checks-1, with the prefix accumulator's case added since); coverage and mutants in CI.
+Closed: every limit of the specification, in `make signoff` from a clean clone (release-1.0); the specification, interface description, design review table and integration notes; the reference model and its cases; the RTL of every unit at six lanes, now frozen; the self-checking testbench with its runs, the window-map test and the prefix accumulator's unit test; constraints for both modes; the flow from synthesis through placement, scan stitching, both clock trees, routing, the ECO stage, fill, GDS and the hand-off views with the pin table, all in the Makefile; the whole sign-off run on the routed block, `SIGNOFF PASS` (run signoff-5, recorded in `runs/signoff.csv`); the project's own checks on the routed design, each seen to reject a bad input (`make check-bad-inputs`, run own-checks-1, with the prefix accumulator's case added since); coverage and mutants in CI.
 
-Open:
-
-- One uninterrupted `make signoff` from a clean clone of the release commit, to be recorded as release-1.0.
-- The clock tree's insertion delay is 385 ps at SS, 42% of the period, with 7 to 10 buffers from the port to each gate, and 57 ps of it lies in front of the root buffer because the SDC drives the clock port with a BUFx2 (runs/cts-5.rst). It was reported by part of the tree and not shortened.
+Open: the clock tree's insertion delay is 385 ps at SS, 42% of the period, with 7 to 10 buffers from the port to each gate, and 57 ps of it lies in front of the root buffer because the SDC drives the clock port with a BUFx2 (runs/cts-5.rst). It was reported by part of the tree and not shortened. No limit applies to it.
 
 Weaknesses found on the way and not settled: four mutants survive the bench (5, 92, 102 and 109). Mutant 5 writes a non-zero edge-cost field for a missing candidate slot, which no port can show because `split_eval` takes missing slots as the highest cost; the prefix accumulator's unit test rejects it, and the bench, which may not look inside the block, still lets it pass. A bench run of each of the other three on a mutated copy of the RTL showed that none can change a port (runs/signoff-2.rst). `scan_en` is built as a balanced tree at placement, and the later electrical and hold repairs leave it eight buffers deep (run eco-6); sign-off holds it constant in both modes, so its transition is not timed. The SRAMs are black boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and the DRC deck samples 101 of 504 windows. The Liberty views read more slack at the boundary than the block's own sign-off (doc/integration.rst). The incremental detailed route of the ECO stage revisits the whole design in its first iterations and takes about 20 minutes.
+
+## Release 1.0
+
+Release 1.0 is commit dace6af: the frozen RTL of commit 834ab0d with the flow, constraints and sign-off configuration as built by run release-1.0, where a clean clone's `make signoff` gave `SIGNOFF PASS` and passed the project's own checks. Later commits change only documents and run records. The hand-off to the decoder's top level is the restricted kit script (`flow/kit/restrict_kit.sh`), the constraints of both modes, the views that `make views` writes under `build/flow/views/` (GDS, L-shaped LEF abstract, final netlist, SPEF, Liberty at SS, TT and FF, the SDC of each mode and the pin table `gpmr_pins.csv`), and the integration notes (`doc/integration.rst`).
 
 ## Tools
 
