@@ -304,7 +304,7 @@ ctl_clk    ctl_clk    1818 ps   control clock, ``csr`` and the AXI4-Lite port
 scan_clk   both       10 ns     scan shift clock, shift mode alone
 ========== ========== ========= =========================================
 
-``ctl_clk`` is divided 2:1 from the core clock at the clock generator, with its rising edges on every other rising edge of ``clk``. Paths between the two clocks are ordinary synchronous paths. Counters and sticky flags live in the core domain and ``csr`` reads them as levels. The only command, CTRL.ENABLE, is a level that the candidate intake samples when it accepts a header.
+``ctl_clk`` is divided 2:1 from the core clock at the clock generator, with its rising edges on every other rising edge of ``clk``. Paths between the two clocks are ordinary synchronous paths. Each clock has a tree of its own. The core tree is cut into regions of at most 24 gates and free registers within 60 um, each with a driver at its centre, and every clock gate with more than 20 registers or a spread over 30 um is cloned. The macros' clock pins are taken off the tree builder and fed from the region trees so that they lead the registers' mean arrival. As built (run cts-5) the core tree's mean insertion is 385 ps at SS and 202 ps at FF, the control tree ends within 1 ps of it at SS, and the macros lead by 14.7 to 48.0 ps at SS and 1.1 to 28.9 ps at FF, against a target of 40 ps. Hold at the macro pins is met at every corner (run signoff-5). Counters and sticky flags live in the core domain and ``csr`` reads them as levels. The only command, CTRL.ENABLE, is a level that the candidate intake samples when it accepts a header.
 
 Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. The synchronizer's output passes through two further flip-flops without asynchronous reset, and that delayed reset is the synchronous reset of every other register and forces every functional clock gate open, so a reset asserted at any time reaches them only on a clock edge. Every ready and valid output is the AND of its register with both the synchronizer's asynchronously asserted output and the delayed reset, so it falls as soon as a reset is asserted and rises only after both are released. The synchronizer flip-flops are not in the scan chains.
 
