@@ -7,19 +7,24 @@ source flow/load.tcl
 source flow/reports.tcl
 source flow/clock.tcl
 set ::clock_tree_built 1
-read_stage $out/route/$design.odb
-set_parasitics
-set block [ord::get_db_block]
-file mkdir $out/eco
-file delete -force $out/eco/drc.rpt
 
-# timing from the routed parasitics, read for each corner
+# Timing from the routed parasitics, read for each corner ahead of the constraints. The port
+# delays count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read, so the choice is made on routed wires as in sign-off.
 proc read_parasitics {spef} {
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
 }
+read_db $out/route/$design.odb
+set_parasitics
 read_parasitics $out/route/$design.spef
+set_dont_use $dont_use
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+file mkdir $out/eco
+file delete -force $out/eco/drc.rpt
 report_timing_summary "before the ECO" $out/eco/summary_before.txt
 
 # Threshold-voltage swaps: a logic cell on a failing path takes its SLVT twin, whose layout differs

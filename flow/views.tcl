@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings/tree.tcl
+source flow/settings/views.tcl
 set view $::env(VIEW)
 set corners [expr {$view eq "liberty" ? [list $::env(VIEW_CORNER)] : {SS}}]
 source flow/load.tcl
@@ -91,13 +92,18 @@ if {$view eq "layout"} {
   write_spef $out/views/$design.spef
 }
 
-# One corner's timing model, from constraints without the driving cell, which the model would
-# otherwise count into every arc from an input.
+# One corner's timing model. OpenSTA writes it without the derates and with one clock-to-output
+# delay, the latest, for early and late paths alike. The checks are therefore written again from
+# the block's own timing with its derates, and a second, early model takes the earliest
+# clock-to-output delays. The delay arcs stay nominal, so the top level derates them as it does its
+# own cells. The driving cell and the port delays are left out of the constraints, because the
+# model would count the driving cell into every arc from an input.
 if {$view eq "liberty"} {
-  set corner [string tolower $::env(VIEW_CORNER)]
+  set corner $::env(VIEW_CORNER)
   set source [open $sdc]
-  set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\M}]
+  set text [string map [list "\\\n" " "] [read $source]]
   close $source
+  set lines [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*(set_driving_cell|constrain_link)\M}]
   set model_sdc $out/views/model_$corner.sdc
   set channel [open $model_sdc w]
   puts $channel [join $lines "\n"]
@@ -106,17 +112,113 @@ if {$view eq "liberty"} {
   read_sdc $model_sdc
   file delete $model_sdc
   read_spef $out/views/$design.spef
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$::env(VIEW_CORNER).lib
+  write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design \
+    $out/views/${design}_${corner}_nominal.lib
+
+  # Each port is timed from or to its own interface's clock, with the transitions that the views
+  # allow at the pins: the largest on late paths, none on early ones, so that a scalar check reads no
+  # more slack than the pin's own transition gives.
+  set clock_ports [get_ports {clk ctl_clk}]
+  set control_ports [get_ports {csr_* ctl_rst_n}]
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {$port ni $clock_ports && [get_full_name $port] ne "scan_en"} {
+      lappend data_ports $port
+    }
+  }
+  foreach port $data_ports {
+    set_input_delay 0 -clock [expr {$port in $control_ports ? "ctl_clk" : "clk"}] $port
+  }
+  foreach port [all_outputs] {
+    set_output_delay 0 -clock [expr {$port in $control_ports ? "ctl_clk" : "clk"}] $port
+  }
+  set_input_transition -max [dict get $view_data_transition $corner] $data_ports
+  set_input_transition -min 0 $data_ports
+  set_input_transition -max [dict get $view_clock_transition $corner] $clock_ports
+  set_input_transition -min 0 $clock_ports
+
+  # The launching edge is the last edge of the launching clock before the capturing edge for a
+  # setup check, and the capturing edge itself for a hold check. The capturing edge is found from the
+  # required time, so the uncertainties are taken out.
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      set_clock_uncertainty -from $from -to $to 0
+    }
+  }
+  proc launched_delay {end launch_clock check} {
+    set period [get_property [get_clocks $launch_clock] period]
+    set required [expr {[$end data_required_time] * 1e12}]
+    set latency [expr {[$end target_clk_delay] * 1e12}]
+    set margin [expr {[$end margin] * 1e12}]
+    if {$check eq "setup"} {
+      set capture [expr {$required - $latency + $margin}]
+      set launch [expr {(ceil($capture / $period - 1e-6) - 1) * $period}]
+    } else {
+      set capture [expr {$required - $latency - $margin}]
+      set launch [expr {floor($capture / $period + 1e-6) * $period}]
+    }
+    return [expr {[$end data_arrival_time] * 1e12 - $launch}]
+  }
+  set arcs [open $out/views/${design}_${corner}_arcs.tsv w]
+
+  # input checks with the derates, one margin for each clock, as the model defines it
+  foreach port $data_ports {
+    set name [get_full_name $port]
+    set launch_clock [expr {$port in $control_ports ? "ctl_clk" : "clk"}]
+    foreach edge {rise fall} {
+      foreach {delay check} {max setup min hold} {
+        set margins {}
+        foreach end [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 50 -endpoint_path_count 1] {
+          if {![$end is_check] && ![$end is_gated_clock]} {
+            continue
+          }
+          set clock [get_name [$end target_clk]]
+          set latency [expr {[$end target_clk_delay] * 1e12}]
+          set data [launched_delay $end $launch_clock $check]
+          set margin [expr {($check eq "setup" ? $data - $latency : $latency - $data) + [$end margin] * 1e12}]
+          if {![dict exists $margins $clock] || $margin > [dict get $margins $clock]} {
+            dict set margins $clock $margin
+          }
+        }
+        dict for {clock margin} $margins {
+          puts $arcs [join [list $name $check $clock $edge [format %.5f $margin]] "\t"]
+        }
+      }
+    }
+  }
+
+  # Clock-to-output delays without the derates, latest and earliest. OpenSTA's tables hold the
+  # latest with no transition at the clock pin, which is measured once more to move them by.
+  unset_timing_derate
+  foreach {transition kinds} [list 0 {max nominal min min} [dict get $view_clock_transition $corner] {max max}] {
+    set_input_transition -max $transition $clock_ports
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      foreach clock {clk ctl_clk} {
+        foreach edge {rise fall} {
+          foreach {delay kind} $kinds {
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            set ends [find_timing_paths -rise_from [get_clocks $clock] -${edge}_to $port -path_delay $delay -group_path_count 1]
+            if {[llength $ends]} {
+              set data [launched_delay [lindex $ends 0] $clock $check]
+              puts $arcs [join [list $name $kind $clock $edge [format %.5f $data]] "\t"]
+            }
+          }
+        }
+      }
+    }
+  }
+  close $arcs
 }
 
-# one mode's constraints as the timer holds them on the final database
+# One mode's constraints as the timer holds them on the final database. The parasitics go in first,
+# because the port delays' reference register is chosen on them when the constraints are read.
 if {$view eq "sdc"} {
   set mode $::env(VIEW_MODE)
   set sdc constraints/$mode.sdc
   read_db $out/final/$design.odb
-  read_sdc $sdc
   read_spef $out/views/$design.spef
+  read_sdc $sdc
   write_sdc -no_timestamp $out/views/${design}_$mode.sdc
 }
 

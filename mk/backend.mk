@@ -28,27 +28,35 @@ $(OUT)/eco/$(DESIGN).odb: $(OUT)/eco/inputs.sha256 $(OUT)/route/$(DESIGN).odb
 # fill, final database and netlist, GDS
 final: $(OUT)/final/$(DESIGN).gds
 $(OUT)/final/inputs.sha256: FORCE $(OUT)/eco/inputs.sha256
-	$(call inputs_hash,flow/final.tcl flow/stream.py flow/routed_image.py flow/clock_layers.py flow/settings/final.tcl $(BACKEND_TCL) \
+	$(call inputs_hash,flow/final.tcl flow/stream.py flow/routed_image.py flow/unit_image.py flow/clock_layers.py flow/settings/final.tcl $(BACKEND_TCL) \
 	  $(OUT)/eco/inputs.sha256)
 $(OUT)/final/$(DESIGN).gds: $(OUT)/final/inputs.sha256 $(OUT)/eco/$(DESIGN).odb
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
 	$$PYTHON_EXE flow/routed_image.py $(OUT)/final/$(DESIGN).def $(KIT)/lef $(OUT)/final/$(DESIGN).png \
 	  $(notdir $(wildcard $(KIT)/lef/asap7sc7p5t_28_*.lef)) fakeram7_128x64.lef fakeram7_64x256.lef fakeram_32x46.lef
+	$$PYTHON_EXE flow/unit_image.py $(OUT)/final/$(DESIGN).def $(KIT)/lef $(OUT)/final/$(DESIGN)_units.png \
+	  $(notdir $(wildcard $(KIT)/lef/asap7sc7p5t_28_*.lef)) fakeram7_128x64.lef fakeram7_64x256.lef fakeram_32x46.lef \
+	  > $(OUT)/final/units.log
 	$(PYTHON) flow/clock_layers.py $(OUT)/eco/tree_stage_nets.txt $(OUT)/eco/$(DESIGN).def $(OUT)/final/clock_layers.rpt
 
-# Hand-off views: GDS, LEF, netlist and SPEF in one session, then each corner's Liberty, each
-# mode's SDC and the pin table in a session of its own.
+# Hand-off views: GDS, LEF, netlist and SPEF in one session, then each corner's late and early
+# Liberty, each mode's SDC and the pin table in a session of its own. The corners run side by side.
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 views: $(OUT)/views/views.done
 $(OUT)/views/inputs.sha256: FORCE $(OUT)/final/inputs.sha256
-	$(call inputs_hash,flow/views.tcl $(BACKEND_TCL) constraints/func.sdc constraints/shift.sdc \
-	  $(OUT)/final/inputs.sha256,$(VIEW_CORNERS) $(VIEW_MODES))
+	$(call inputs_hash,flow/views.tcl flow/view_liberty.py flow/settings/views.tcl $(BACKEND_TCL) constraints/func.sdc \
+	  constraints/shift.sdc $(OUT)/final/inputs.sha256,$(VIEW_CORNERS) $(VIEW_MODES))
 $(OUT)/views/views.done: $(OUT)/views/inputs.sha256 $(OUT)/final/$(DESIGN).gds
 	$(call run_stage,views,VIEW=layout $(OPENROAD) flow/views.tcl)
 	@for corner in $(VIEW_CORNERS); do \
-	  VIEW=liberty VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(OUT)/views/liberty_$$corner.log 2>&1 || \
-	    { tail -20 $(OUT)/views/liberty_$$corner.log; exit 1; }; \
+	  { VIEW=liberty VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl && \
+	    $(PYTHON) flow/view_liberty.py $(OUT)/views/$(DESIGN)_$${corner}_nominal.lib $(OUT)/views/$(DESIGN)_$${corner}_arcs.tsv \
+	      $(OUT)/views/$(DESIGN)_$$corner.lib $(OUT)/views/$(DESIGN)_$${corner}_early.lib; } \
+	    > $(OUT)/views/liberty_$$corner.log 2>&1 & \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	  wait -n || { tail -n 20 $(OUT)/views/liberty_*.log; exit 1; }; \
 	done
 	@for mode in $(VIEW_MODES); do \
 	  VIEW=sdc VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(OUT)/views/sdc_$$mode.log 2>&1 || \
@@ -56,4 +64,5 @@ $(OUT)/views/views.done: $(OUT)/views/inputs.sha256 $(OUT)/final/$(DESIGN).gds
 	done
 	@VIEW=pins $(OPENROAD) flow/views.tcl > $(OUT)/views/pins.log 2>&1 || { tail -20 $(OUT)/views/pins.log; exit 1; }
 	@ls $(OUT)/views/$(DESIGN).{gds,lef,v,spef} $(addprefix $(OUT)/views/$(DESIGN)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+	  $(addprefix $(OUT)/views/$(DESIGN)_,$(addsuffix _early.lib,$(VIEW_CORNERS))) \
 	  $(addprefix $(OUT)/views/$(DESIGN)_,$(addsuffix .sdc,$(VIEW_MODES))) $(OUT)/views/$(DESIGN)_pins.csv > $@

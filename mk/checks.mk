@@ -4,13 +4,18 @@ SCAN_NETLIST ?= $(OUT)/place/$(DESIGN).v
 SCAN_CHAINS ?= $(OUT)/place/scan_chains.txt
 XCHECK_NETLIST ?= $(OUT)/synth/$(DESIGN).v
 
-.PHONY: scan-sim xcheck
+.PHONY: scan-sim xcheck view-check
 
 scan-sim: $(OUT)/place/$(DESIGN).odb
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(CHECKS_BUILD)/scan
 
 xcheck: $(OUT)/synth/$(DESIGN).v
 	scripts/xcheck_sim.sh $(XCHECK_NETLIST) $(CHECKS_BUILD)/xcheck
+
+# the Liberty views against flat timing of a test top, at every corner
+VIEW_CHECK_BUILD ?= build/view-check
+view-check: $(OUT)/views/views.done
+	$(PYTHON) scripts/view_check.py --views $(OUT)/views --out $(VIEW_CHECK_BUILD)
 
 # each of the project's own checks on a bad input, which it must reject with its own failure line
 BAD_INPUTS ?= build/bad-inputs
@@ -31,12 +36,14 @@ fi
 endef
 
 check-bad-inputs:
-	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS) $(XCHECK_NETLIST) $(PLACED_ODB); do \
+	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS) $(XCHECK_NETLIST) $(PLACED_ODB) $(OUT)/views/views.done \
+	  $(OUT)/views/$(DESIGN)_SS_nominal.lib $(OUT)/views/$(DESIGN)_FF.lib $(OUT)/views/$(DESIGN)_FF_early.lib; do \
 	  [[ -f $$file ]] || { echo "check-bad-inputs: FAIL, $$file not found, so no check can be tried" >&2; exit 1; }; \
 	done
 	rm -rf $(BAD_INPUTS)
 	mkdir -p $(BAD_INPUTS)/scan-swapped $(BAD_INPUTS)/scan-reordered $(BAD_INPUTS)/xcheck $(BAD_INPUTS)/withdrawn \
-	  $(BAD_INPUTS)/slvt $(BAD_INPUTS)/floorplan $(BAD_INPUTS)/prefix-accum
+	  $(BAD_INPUTS)/slvt $(BAD_INPUTS)/floorplan $(BAD_INPUTS)/prefix-accum $(BAD_INPUTS)/views-nominal \
+	  $(BAD_INPUTS)/views-corner
 
 # bad inputs
 	$(PYTHON) tests/bad_inputs/scan_chains.py $(SCAN_CHAINS) $(BAD_INPUTS)/scan-swapped/scan_chains.txt swapped
@@ -50,6 +57,9 @@ check-bad-inputs:
 	  | grep -E '^(turn_macro|Error|\[ERROR)'
 	cp -r rtl $(BAD_INPUTS)/prefix-accum/
 	patch -d $(BAD_INPUTS)/prefix-accum -p1 < tests/bad_inputs/prefix_accum_missing_slot.patch
+	cp $(OUT)/views/$(DESIGN)_SS_nominal.lib $(BAD_INPUTS)/views-nominal/$(DESIGN)_SS.lib
+	cp $(OUT)/views/$(DESIGN)_FF.lib $(BAD_INPUTS)/views-corner/$(DESIGN)_SS.lib
+	cp $(OUT)/views/$(DESIGN)_FF_early.lib $(BAD_INPUTS)/views-corner/$(DESIGN)_SS_early.lib
 
 # checks
 	$(call expect_failure,scan-swapped,$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) \
@@ -67,10 +77,17 @@ check-bad-inputs:
 	  PREFIX_ACCUM_RTL=$(BAD_INPUTS)/prefix-accum/rtl TESTS_BUILD=$(BAD_INPUTS)/prefix-accum,\
 	  ^prefix accum: FAIL .*: slot [1-7] of a [1-7]-candidate unit holds [0-9a-f]+)
 
+	$(call expect_failure,views-nominal,$(PYTHON) scripts/view_check.py --views $(OUT)/views --corners SS \
+	  --liberty $(BAD_INPUTS)/views-nominal --out $(BAD_INPUTS)/views-nominal/check,\
+	  ^view check: SS [a-z]+ output hold: views \+[0-9.]+ ps against flat$$)
+	$(call expect_failure,views-corner,$(PYTHON) scripts/view_check.py --views $(OUT)/views --corners SS \
+	  --liberty $(BAD_INPUTS)/views-corner --out $(BAD_INPUTS)/views-corner/check,\
+	  ^view check: SS [a-z]+ input setup: views \+[0-9.]+ ps against flat$$)
+
 	@caught=$$(grep -c '^CAUGHT' $(BAD_INPUTS)/steps || true); \
 	missed=$$(grep -c '^MISSED' $(BAD_INPUTS)/steps || true); \
-	if [[ $$missed -ne 0 || $$caught -ne 7 ]]; then \
-	  echo "check-bad-inputs: FAIL, $$caught of 7 bad inputs rejected"; \
+	if [[ $$missed -ne 0 || $$caught -ne 9 ]]; then \
+	  echo "check-bad-inputs: FAIL, $$caught of 9 bad inputs rejected"; \
 	  exit 1; \
 	fi; \
 	echo "check-bad-inputs: PASS, every check rejected its bad input"

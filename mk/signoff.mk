@@ -11,6 +11,7 @@ SIGNOFF_FLOORPLAN = openroad -no_init -threads $(SIGNOFF_JOBS) -exit -db $(FINAL
 SIGNOFF_SLVT = openroad -no_init -exit -db $(FINAL_ODB) scripts/check_slvt_share.tcl
 SIGNOFF_WITHDRAWN = scripts/check_withdrawn_macro.sh $(OUT) $(OUT)/views
 SIGNOFF_XCHECK = scripts/xcheck_sim.sh $(OUT)/synth/$(DESIGN).v $(SIGNOFF_LOGS)/xcheck
+SIGNOFF_VIEWS = $(PYTHON) scripts/view_check.py --views $(OUT)/views --out $(SIGNOFF_LOGS)/views
 SIGNOFF_SCAN = $(PYTHON) scripts/scan_shift_sim.py --netlist $(OUT)/final/$(DESIGN).v \
   --chains $(OUT)/cts/scan_chains.txt --out $(SIGNOFF_LOGS)/scan
 
@@ -32,6 +33,7 @@ signoff: views
 	@$(call signoff_step,withdrawn,$(SIGNOFF_WITHDRAWN))
 	@$(call signoff_step,xcheck,$(SIGNOFF_XCHECK))
 	@$(call signoff_step,scan,$(SIGNOFF_SCAN))
+	@$(call signoff_step,views,$(SIGNOFF_VIEWS))
 	@grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log | tail -1 | sed 's/^/verdict: /'
 	@cat $(SIGNOFF_LOGS)/steps
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/steps || true); \

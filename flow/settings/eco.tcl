@@ -1,11 +1,13 @@
-# threshold-voltage swap rounds, the failing paths read in each, and the setup margin (ps)
+# Margins of the ECO's repair on extracted wires (ps). With the port references chosen on routed
+# wires, the ECO's timing reads within 1 ps of sign-off's on port paths and the same on the rest
+# (run gap-1), so each margin adds 1 ps to its aim. Setup is repaired to the release's +18.6 at SS.
+# Hold below the release's +5 at any corner starts a round, which repairs to the route stage's
+# 10 ps hold margin.
+set setup_margin 20
+set eco_hold_margin 11
+set hold_target 6
+
+# threshold-voltage swap rounds, the failing paths read in each, and their setup margin
 set vt_swap_rounds 6
 set vt_swap_paths 2000
-set vt_swap_margin 15
-
-# Margins of the ECO's repair on extracted wires. With a setup margin of 5 ps and a hold margin of
-# 10, sign-off read setup +11.3 ps at SS and hold +3.4 ps at FF (run signoff-6): its own
-# extraction and port references read about 6 ps less than the flow's on those paths.
-set setup_margin 15
-set eco_hold_margin 16
-set hold_target 12
+set vt_swap_margin 20
