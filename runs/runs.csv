@@ -48,3 +48,5 @@ eco-8,b57d188 (without the swap filter),ECO with detailed route,0.0,0.0,0.0,,0,2
 signoff-7,b57d188 (without the swap filter),sign-off (SIGNOFF PASS),24.0,0.0,7.9,0,0,21752.6
 eco-9,b57d188,ECO with detailed route,0.0,0.0,0.0,,0,21754.0
 signoff-8,b57d188,sign-off (SIGNOFF PASS),21.8,0.0,10.9,0,0,21754.0
+eco-10,59ec828,ECO with detailed route,0.0,0.0,0.0,,0,21557.6
+signoff-9,59ec828,sign-off (SIGNOFF PASS),21.5,0.0,10.8,0,0,21557.6

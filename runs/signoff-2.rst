@@ -65,5 +65,6 @@ table is copied at the edge of the last insertion, before the extra load shows. 
 lane column 0 every cycle, but its only reader samples it one cycle after the original load, when
 both hold the same value. Mutant 109 reloads the second sorting part's third stage every cycle
 outside reset, and its readers load only while ``order_valid`` is high, when the stage holds what
-the original holds. None of the four survivors can change a port, so no test can catch them; the
-command's own proof does not close them, so they stay listed.
+the original holds. That none of the four survivors can change a port in any input sequence rests on this
+reasoning about their readers, not on a proof, and the command's own proof does not close them,
+so they stay listed.

@@ -99,7 +99,7 @@ Closed: every limit of the specification, in `make signoff` from a clean clone (
 
 Open: two targets of release 1.1 were missed in the release's own build: setup at SS is +11.3 ps against release 1.0's +18.6 ps, and hold at FF is +3.4 ps (func) and +3.5 ps (shift) against the +5 ps that the block keeps for flat timing at the top, both on the syntax inputs. The ECO had repaired to 5 ps of setup and 10 ps of hold on the flow's extraction, which reads these paths about 6 ps better than sign-off (runs/release-1.1.rst). The head's ECO (commit b57d188, run eco-9) meets both in a working build, not yet from a clean clone: setup +21.8 ps at SS, hold +12.1 ps (func, FF) and +10.9 ps (shift, FF). A clean-clone `make signoff` of the head, as release 1.2, is open.
 
-Weaknesses found on the way and not settled: the clock gates take 26 to 52 ps by their load (1 to 20 registers), the largest share of the spread, and were not re-sized; window banks 4 to 6 lead the registers by about 30 ps at SS against the 40 ps aim, with their buffers at the largest size. Four mutants survive the bench (5, 92, 102 and 109); mutant 5 is rejected by the prefix accumulator's unit test, and a bench run of each of the other three on a mutated copy of the RTL showed that none can change a port (runs/signoff-2.rst). `scan_en` is a balanced tree built at placement, nine buffers deep after the later repairs; sign-off holds it constant in both modes, so its transition is not timed. The SRAMs are black boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and the DRC deck samples 101 of 504 windows a draw (five draws so far). The Liberty views read more slack at the boundary than the block's own sign-off, by up to 47 ps of setup and 184 ps of hold; they are written without the driving cell and one corner to a session, and the cause is not traced (doc/integration.rst). The incremental detailed route of the ECO stage revisits the whole design in its first iterations.
+Weaknesses found on the way and not settled: the clock gates take 26 to 52 ps by their load (1 to 20 registers), the largest share of the spread, and were not re-sized; window banks 4 to 6 lead the registers by about 30 ps at SS against the 40 ps aim, with their buffers at the largest size. Four mutants survive the bench (5, 92, 102 and 109), and all four stay listed survivors. Mutant 5 is rejected by the prefix accumulator's unit test. Each of the other three was applied to a copy of the RTL with a shadow register on the original enable, and all ten bench runs passed on it; the register that the mutant reloads differed on many cycles but never on a cycle where its reader samples it (runs/signoff-2.rst). That no input sequence lets any of the three reach a port rests on reasoning about the readers' enables, not on a proof. `scan_en` is a balanced tree built at placement, nine buffers deep after the later repairs; sign-off holds it constant in both modes, so its transition is not timed. The SRAMs are black boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and the DRC deck samples 101 of 504 windows a draw (five draws so far). The Liberty views read more slack at the boundary than the block's own sign-off, by up to 47 ps of setup and 184 ps of hold; they are written without the driving cell and one corner to a session, and the cause is not traced (doc/integration.rst). The incremental detailed route of the ECO stage revisits the whole design in its first iterations.
 
 ## Release 1.1
 
