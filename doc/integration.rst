@@ -3,7 +3,7 @@ GPMR integration notes
 
 The decoder carries two ``gpmr`` blocks, one in each inter pipeline. Each is one flat, L-shaped block on ASAP7 at 1.1 GHz with 24 SRAM macros, hardened once and placed twice. The ports and link formats are in the interface description (GPMR interface), and the function and timing in the GPMR specification.
 
-Figures below name the run they come from. Release 1.1 is commit 2a8d6e0, built from a clean clone by run release-1.1: runs cts-6, route-4 and eco-7 built its routed database, the views are written from it, and its sign-off (run signoff-6, the same figures as release-1.1) gives SIGNOFF PASS with the project's own checks passing. Release 1.0 (commit dace6af) had a clock tree 64 to 90 ps longer; its figures are in the run records cts-5 to signoff-5.
+Figures below name the run they come from. Release 1.2 is commit 59ec828, built from a clean clone by run release-1.2, which gives SIGNOFF PASS with the project's own checks passing, the view check among them. Its clock tree and routing are release 1.1's (commit 2a8d6e0, runs cts-6 and route-4); its ECO chooses the port reference register on routed wires (runs/eco-10.rst), and its timing models agree with flat timing of the block (runs/views-1.rst). Release 1.0 (commit dace6af) had a clock tree 64 to 90 ps longer; its figures are in the run records cts-5 to signoff-5.
 
 Views
 -----
@@ -17,17 +17,20 @@ File                   View                   Corner      Mode    Notes
 ``gpmr.lef``           abstract               .           .       obstructions cut to the L, so the notch is free
 ``gpmr.v``             final netlist          .           .       scan stitched, with every clock-tree and repair cell
 ``gpmr.spef``          parasitics             kit's RC    .       extracted from the final database
-``gpmr_SS.lib``        timing model           SS          func    0.63 V, 100 C
-``gpmr_TT.lib``        timing model           TT          func
-``gpmr_FF.lib``        timing model           FF          func
+``gpmr_SS.lib``        late timing model      SS          func    0.63 V, 100 C, ``read_liberty -max``
+``gpmr_SS_early.lib``  early timing model     SS          func    ``read_liberty -min``
+``gpmr_TT.lib``        late timing model      TT          func
+``gpmr_TT_early.lib``  early timing model     TT          func
+``gpmr_FF.lib``        late timing model      FF          func
+``gpmr_FF_early.lib``  early timing model     FF          func
 ``gpmr_func.sdc``      constraints            .           func    the timer's own copy, as held on the final database
 ``gpmr_shift.sdc``     constraints            .           shift   the timer's own copy, as held on the final database
 ``gpmr_pins.csv``      pin table              .           .       every signal port's edge, layer and centre
 ====================== ====================== =========== ======= ==================================================
 
-The timing models are written from the functional constraints without the driving cell, because the model would otherwise count it into every arc from an input. The clocks are propagated and have no source latency, so each model carries the block's clock insertion in its clock-tree path arcs.
+Each corner has a late and an early timing model, to be read together with ``read_liberty -max`` and ``read_liberty -min``. Both hold the same setup and hold checks at every input, and they differ in the clock-to-output arcs, which hold the latest arrival in the late model and the earliest in the early one. The checks carry the block's own on-chip variation (5% on cells and nets, 10% on the SRAMs), so the top level must not derate cell checks (``set_timing_derate -cell_check``) on the block. The clock-to-output arcs are nominal, and the top level's cell-delay derate applies to them as to its own cells. The checks are scalars, written at the largest transition that the views allow at a pin on late paths (data inputs 80, 60 and 50 ps, clock pins 40, 30 and 25 ps at SS, TT and FF) and at none on early paths, so they hold for any transition up to those figures. The clock-tree path arcs give the block's clock insertion. ``gpmr_<corner>_nominal.lib`` in the same folder is OpenSTA's own model, from which the two are written, and is not part of the hand-off.
 
-Both SDC files stand alone. They source no file and read no variable, and a fresh OpenSTA session reads each without a message from the hand-off netlist and the kit's Liberty. The port delays in them are counted from the clock arrival at one register inside the block, the one nearest the mean arrival (``-reference_pin``), so they apply to the netlist view only. A top level that times the block by its Liberty view drops the reference pin and moves each delay by the block's insertion, as the integration check below does.
+Both SDC files stand alone. They source no file and read no variable, and a fresh OpenSTA session reads each without a message from the hand-off netlist and the kit's Liberty. The port delays in them are counted from the clock arrival at one register inside the block, the one nearest the mean arrival (``-reference_pin``), chosen on the final parasitics as in the block's sign-off, so they apply to the netlist view only. A top level that times the block by its Liberty views needs no port delays of the block, because the checks and arcs are referred to the block's clock pins.
 
 Kit
 ---
@@ -44,8 +47,8 @@ Clocks
 Each clock has its own tree inside the block. The top level balances its registers at the block's boundary to the block's insertion delay, which the Liberty views give as the clock-tree path of each clock pin. OpenROAD's tree builder balances a macro to the latest of these figures.
 
 ======== ======= ============================ ============================ ======================== =============================
-Clock    Corner  Mean at registers (cts-6)    Mean at registers (eco-7)    Liberty view (release    Mean at sign-off (release-1.1)
-                 estimated wires              extracted wires              1.1), clock-tree arcs
+Clock    Corner  Mean at registers (cts-6)    Mean at registers (ECO of    Liberty views (release   Mean at sign-off (release-1.2)
+                 estimated wires              release-1.2), extracted      1.2), clock-tree arcs
 ======== ======= ============================ ============================ ======================== =============================
 clk      SS      284.0 ps, spread 39.1 ps     274.9 ps, spread 46.5 ps     196.7 to 275.4 ps        253.6 ps
 clk      TT      not reported                 not reported                 154.5 to 214.8 ps        194.9 ps
@@ -55,7 +58,7 @@ ctl_clk  TT      not reported                 not reported                 182.2
 ctl_clk  FF      151.9 ps, spread 6.8 ps      148.2 ps, spread 7.1 ps      148.7 to 161.3 ps        158.6 ps
 ======== ======= ============================ ============================ ======================== =============================
 
-In release 1.0 the same figures were 385.2 ps at the tree stage, 345.9 ps on extracted wires and 321.3 ps at sign-off for ``clk`` at SS, with the ``ctl_clk`` tree 27.2 ps later at sign-off. In release 1.1 the two trees end within 4.9 ps of each other at SS, 0.3 ps at TT and 2.8 ps at FF in sign-off (``ctl_clk`` later at SS and TT, earlier at FF), so the clock generator's 20 ps alignment at the ports holds inside the block within that amount. The control clock's path runs beside the core trunk through buffers of the same cells, so the two trees follow each other across corners, and the ECO stage trims the control line on extracted wires. The Liberty views' ranges are the clock-tree path arcs of the register clock pins and macro clock pins in each model, written in a session of its own for each corner; their latest figure lies within 22 ps of the sign-off mean at SS and 20 ps at FF.
+In release 1.0 the same figures were 385.2 ps at the tree stage, 345.9 ps on extracted wires and 321.3 ps at sign-off for ``clk`` at SS, with the ``ctl_clk`` tree 27.2 ps later at sign-off. Release 1.2 keeps release 1.1's trees, and in both the two trees end within 4.9 ps of each other at SS, 0.3 ps at TT and 2.8 ps at FF in sign-off (``ctl_clk`` later at SS and TT, earlier at FF), so the clock generator's 20 ps alignment at the ports holds inside the block within that amount. The control clock's path runs beside the core trunk through buffers of the same cells, so the two trees follow each other across corners, and the ECO stage trims the control line on extracted wires. The Liberty views' ranges are the clock-tree path arcs of the register clock pins and macro clock pins in each model, written in a session of its own for each corner; their latest figure lies within 22 ps of the sign-off mean at SS and 20 ps at FF.
 
 The core tree (runs/cts-6.rst): a BUFx24 root buffer at the ``clk`` pin, a centre buffer, two four-way trunk levels on M6 and M7, 70 region drivers that drive the 1,100 clock gates, and 24 macro buffers on the trunk's last level; five buffers and a gate from the port to a register. The top level balances its registers at the block's boundary to these insertion delays.
 
@@ -101,62 +104,60 @@ scan, shift mode                tester   2000 ps      ``scan_in``, ``scan_out`` 
 resets                          .        909 ps max   ``rst_n``, ``ctl_rst_n`` to their synchronizers
 =============================== ======== ============ ====================================================
 
-Within these budgets the block's own sign-off leaves the following slack at its ports (release-1.1, from its timing report at each corner). Setup at SS and hold at FF are the binding corners. The thinnest is hold at FF on the syntax inputs (3.4 ps) and the reference inputs (4.4 ps): a top that times the block flat should give these inputs a few picoseconds of hold of its own.
+Within these budgets the block's own sign-off leaves the following slack at its ports (release-1.2, from its timing report at each corner). Setup at SS and hold at FF are the binding corners. The thinnest is hold at FF on the ``ref`` inputs (10.8 ps) and the ``syn`` inputs (10.8 ps).
 
 =============================== ============== ============== ============== ==============
 Interface, direction            Setup, SS      Hold, SS       Setup, FF      Hold, FF
 =============================== ============== ============== ============== ==============
-``ref``, in                     87.4 ps        37.7 ps        292.4 ps       4.4 ps
-``ref``, out                    120.5 ps       181.0 ps       296.3 ps       95.6 ps
-``cand``, in                    168.2 ps       49.2 ps        308.9 ps       17.6 ps
-``cand``, out                   104.6 ps       128.5 ps       261.9 ps       63.5 ps
-``tmpl``, in                    54.0 ps        72.4 ps        214.1 ps       29.4 ps
-``tmpl``, out                   115.8 ps       170.8 ps       248.4 ps       93.7 ps
-``syn``, in                     266.6 ps       15.2 ps        339.0 ps       3.4 ps
-``syn``, out                    183.4 ps       252.4 ps       356.0 ps       125.3 ps
-``blend``, in                   85.9 ps        48.4 ps        269.9 ps       15.4 ps
-``blend``, out                  157.8 ps       90.1 ps        311.5 ps       46.1 ps
+``ref``, in                     87.5 ps        41.0 ps        291.6 ps       10.8 ps
+``ref``, out                    120.3 ps       180.8 ps       297.0 ps       96.3 ps
+``cand``, in                    168.4 ps       49.4 ps        308.2 ps       16.8 ps
+``cand``, out                   104.5 ps       128.3 ps       262.7 ps       64.2 ps
+``tmpl``, in                    54.1 ps        72.6 ps        213.4 ps       28.7 ps
+``tmpl``, out                   115.6 ps       170.6 ps       249.2 ps       94.4 ps
+``syn``, in                     268.2 ps       34.0 ps        339.2 ps       10.8 ps
+``syn``, out                    185.1 ps       250.7 ps       358.2 ps       124.9 ps
+``blend``, in                   86.0 ps        48.6 ps        269.2 ps       14.7 ps
+``blend``, out                  157.5 ps       90.0 ps        312.1 ps       46.8 ps
 ``csr``, in                     412.5 ps       45.4 ps        634.5 ps       16.2 ps
 ``csr``, out                    615.8 ps       92.2 ps        739.4 ps       45.4 ps
 =============================== ============== ============== ============== ==============
 
-Integration check
------------------
+View check
+----------
 
-``scripts/integration_check.tcl`` times the block's boundary as a top level sees it. It loads the kit's technology and cell LEFs, the block's abstract, the block's Liberty view and the kit's cell Liberty of one corner, and links a top whose ports are the block's own. It reads the block's functional SDC with each port delay moved from the block's reference register to the Liberty view's latest insertion, and prints the worst setup and hold slack of each interface. Given the block's own sign-off report of the same corner, it prints the block's figures beside them::
+``scripts/view_check.py`` proves the Liberty views as a top level uses them. It builds a test top with ``scripts/view_top.py``: the block, a launch register on every input and a capture register on every output, clocked through a chain of ten buffers and a leaf buffer for each interface, so that the top's registers have a clock latency of their own. OpenSTA times the top with one SDC (``constraints/view_top.sdc``, the block's clocks, uncertainties and derates) twice at each corner, once with the block flat from its final netlist and SPEF and once with the late and early views in place of the netlist. ``read_spef -path`` would leave the wires of the block's input ports out, since their drivers are the top's registers, so the flat timing reads a SPEF of the whole top that ``view_top.py`` writes from the block's. For every interface, direction and check, the views may read at most 5 ps more slack than the flat timing and at most 30 ps less, and the check fails otherwise::
 
-    VIEWS=build/flow/views CORNER=SS BLOCK_TIMING=build/signoff/gpmr/timing/func/SS/sta.tsv \
-      openroad -no_init -exit scripts/integration_check.tcl
+    python3 scripts/view_check.py --views build/flow/views --out build/view-check
 
-It was run at SS, TT and FF on the views of release 1.1 (the clean clone's build) against the sign-off report of release-1.1; the table gives SS and FF, and every TT figure lies between them. Slack is in ps, and the difference is the check's slack less the block's.
+``make signoff`` runs it on the views it writes, and ``make view-check`` runs it alone. In release-1.2 all 78 timed pairs lay within -20.2 and -1.2 ps of the flat timing: -20.2 to -3.0 ps at SS, -16.0 to -2.1 ps at TT and -12.5 to -1.2 ps at FF, so the views read less slack than the block has and never more. Each figure below is the views' slack at the test top, with the views' slack less the flat timing's in brackets, in ps. The slack belongs to the test top, whose registers are not balanced to the block's insertion, and only the difference is the views' error. The scan outputs are held low in functional mode and have no path.
 
-=============================== ============== ============== ============== ==============
-Interface, direction            Setup, SS      Hold, SS       Setup, FF      Hold, FF
-=============================== ============== ============== ============== ==============
-``ref``, in                     104.6 (+17.2)  111.6 (+73.9)  294.9 (+2.5)   54.7 (+50.3)
-``ref``, out                    167.0 (+46.5)  343.0 (+162.0) 330.3 (+34.0)  172.7 (+77.1)
-``cand``, in                    180.8 (+12.6)  120.2 (+71.0)  308.8 (-0.1)   66.6 (+49.0)
-``cand``, out                   149.5 (+44.9)  312.4 (+183.9) 295.2 (+33.3)  153.5 (+90.0)
-``tmpl``, in                    68.5 (+14.5)   147.1 (+74.7)  216.0 (+1.9)   80.2 (+50.8)
-``tmpl``, out                   157.2 (+41.4)  258.3 (+87.5)  279.7 (+31.3)  126.1 (+32.4)
-``syn``, in                     187.8 (-78.8)  84.4 (+69.2)   340.7 (+1.7)   52.8 (+49.4)
-``syn``, out                    227.9 (+44.5)  324.7 (+72.3)  388.3 (+32.3)  155.5 (+30.2)
-``blend``, in                   108.2 (+22.3)  111.4 (+63.0)  273.0 (+3.1)   62.3 (+46.9)
-``blend``, out                  200.7 (+42.9)  71.2 (-18.9)   342.6 (+31.1)  28.2 (-17.9)
-``csr``, in                     456.9 (+44.4)  83.6 (+38.2)   659.5 (+25.0)  41.5 (+25.3)
-``csr``, out                    632.7 (+16.9)  97.7 (+5.5)    749.8 (+10.4)  47.6 (+2.2)
-=============================== ============== ============== ============== ==============
+=================== ================ ================ ================ ================ ================ ================
+Interface           Setup, SS        Hold, SS         Setup, TT        Hold, TT         Setup, FF        Hold, FF
+=================== ================ ================ ================ ================ ================ ================
+``ref``, in         413.8 (-13.0)    52.4 (-12.9)     563.9 (-8.5)     24.8 (-8.1)      648.5 (-5.9)     8.1 (-5.6)
+``ref``, out        409.9 (-8.4)     144.3 (-3.4)     539.9 (-5.3)     109.4 (-2.3)     607.5 (-3.8)     86.5 (-1.2)
+``cand``, in        564.6 (-11.5)    46.3 (-12.6)     667.3 (-7.6)     22.1 (-8.2)      725.8 (-5.3)     4.6 (-5.6)
+``cand``, out       432.0 (-8.4)     110.1 (-3.3)     548.9 (-5.5)     82.6 (-2.3)      612.9 (-3.8)     64.9 (-1.5)
+``tmpl``, in        490.7 (-14.0)    72.8 (-12.5)     609.9 (-11.8)    38.2 (-8.3)      671.7 (-8.8)     19.0 (-5.5)
+``tmpl``, out       494.3 (-8.6)     146.2 (-3.2)     593.3 (-5.7)     114.9 (-2.1)     647.2 (-4.0)     94.8 (-1.5)
+``syn``, in         483.6 (-15.4)    27.6 (-16.3)     601.9 (-11.5)    11.2 (-8.3)      670.4 (-8.7)     -5.3 (-5.6)
+``syn``, out        415.7 (-8.6)     239.9 (-3.2)     545.9 (-5.7)     172.9 (-2.1)     615.8 (-4.0)     134.2 (-1.5)
+``blend``, in       469.3 (-4.8)     55.4 (-20.2)     602.5 (-4.4)     29.7 (-11.7)     678.5 (-3.3)     11.3 (-7.2)
+``blend``, out      493.8 (-8.4)     56.9 (-3.3)      607.8 (-5.5)     46.8 (-2.1)      669.6 (-3.8)     41.7 (-1.5)
+``csr``, in         1293.8 (-19.2)   28.0 (-14.3)     1448.5 (-16.0)   11.6 (-10.2)     1533.5 (-12.5)   0.1 (-7.1)
+``csr``, out        1429.0 (-9.1)    85.4 (-3.0)      1528.4 (-5.9)    62.5 (-2.2)      1582.6 (-4.2)    49.8 (-1.7)
+``scan``, in        480.6 (-15.6)    38.8 (-19.7)     608.5 (-13.5)    11.5 (-12.1)     683.3 (-11.1)    -5.8 (-8.1)
+=================== ================ ================ ================ ================ ================ ================
 
-Every boundary path meets its budget in the Liberty views, at all three corners. The latest insertion of ``clk`` in the views is 275.4 ps at SS and 181.3 ps at FF, against a mean register arrival of 253.6 and 161.4 ps in the block's own sign-off. Input setup at FF agrees with the block's own figures within 3.1 ps. Elsewhere the views are optimistic by up to 47 ps of setup and up to 184 ps of hold, and pessimistic by about 18 ps of hold at the blend outputs, as they were in release 1.0; the views are written without the driving cell, one corner to a session, so neither of those is the cause, which has not been traced. The ``syn`` inputs at SS are again the exception, with 78.8 ps less setup slack in the check: the block's report keeps only the worst path of each endpoint, and at SS the worst path to the selector's clock gates starts at the reset synchronizer, not at ``syn_valid``. The top level must therefore meet the budgets as written rather than the slack of the views, or time the boundary flat from the netlist and SPEF. The reset rows are left out, because the block's reset constraint ignores clock latency while the view carries the insertion inside its arc.
-
-The check has not been run on a top with its own registers and clock tree.
+The views are pessimistic by up to 20 ps on input checks, which are written at the largest transition that the views allow and which the test top's drivers do not reach, and by 1 to 9 ps on output arcs. OpenSTA's scalar checks do not follow the transition at a pin, so a top whose drivers give more than the transitions above must add the difference in delay as margin of its own. The resets are left out, because their constraint is a maximum delay that ignores clock latency, and their checks in the views are OpenSTA's, without derates. The check itself was seen to fail on two bad inputs in ``make check-bad-inputs``: OpenSTA's own model in place of the late and early views (up to 206.5 ps more hold slack than flat timing at the ``cand`` output), and the FF views given as SS. The path-by-path causes of release 1.1's differences are in runs/views-1.rst.
 
 Pins
 ----
 
 The pin table ``gpmr_pins.csv`` lists every signal port with its interface, direction, edge, layer and centre in um, in bus order. ``make views`` writes it, and it can be written alone from a final database with ``VIEW=pins openroad -no_init -no_splash -exit flow/views.tcl`` (with ``OUT``, ``KIT``, ``SDC`` and ``THREADS`` set as for the flow). Its edges are the sides of the die polygon, and the notch's own sides are named ``notch south`` and ``notch west``.
 
-In release 1.1, as in final-3, the 491 signal pins lie on four sides. Each group is spread evenly over its span, from the south end or the west end, in the order given.
+In release 1.2, as in release 1.1 and final-3, the 491 signal pins lie on four sides. Each group is spread evenly over its span, from the south end or the west end, in the order given.
 
 =============== ============ ====== ===================== ======================================================================
 Interface       Edge         Layer  Span (um)             Order
@@ -187,7 +188,7 @@ The supply pins are the block's M9 straps, 25 for VDD and 25 for VSS, each 1.6 u
 
 The specification allots 2.5% of static IR drop to each rail of the block, measured from its M9 supply pins with 1.5 mW for each 128x64 macro, 2.5 mW for each 64x256 macro and 0.4 mW for the 32x46 macro. The drop of the decoder's own grid down to those pins adds to it, so the decoder's budget must keep that share for the block. The block takes 1.27% (8.9 mV) on VDD and 1.19% (8.3 mV) on VSS, worst at the candidate store (signoff-5, an estimate).
 
-On the testbench's sustained workload the block draws 127.1 mW at TT, of which 113.4 mW is in the SRAMs and 4.7 mW in the clock tree (release-1.1; release 1.0: 129.3 mW with 6.8 mW in the clock tree). This is an estimate, because the SRAMs have typical-only models.
+On the testbench's sustained workload the block draws 127.1 mW at TT, of which 113.4 mW is in the SRAMs and 4.7 mW in the clock tree (release-1.2, as in release 1.1; release 1.0: 129.3 mW with 6.8 mW in the clock tree). This is an estimate, because the SRAMs have typical-only models.
 
 Samples
 -------
@@ -197,7 +198,7 @@ The block serves 8-bit video. Its candidate orders follow the costs at 8 bits, s
 Known weaknesses and open items
 -------------------------------
 
-No sign-off item is open on release 1.1's routed database, and the block's list of pending sign-off items is empty. Release 1.1's own build leaves hold at FF at +3.4 ps on the syntax inputs, under the +5 ps that the block keeps for flat timing at the top; the head's ECO (run eco-9, not yet built from a clean clone) gives +10.9 ps. The items that were open on final-1 closed in release 1.0 as follows:
+No sign-off item is open on release 1.2's routed database, and the block's list of pending sign-off items is empty. Release 1.2 holds at least +10.8 ps of hold at every corner in both modes, above the +5 ps that the block keeps for flat timing at the top, where release 1.1's own build left +3.4 ps on the syntax inputs at FF. The items that were open on final-1 closed in release 1.0 as follows:
 
 ============================================== =============================== ===============================
 Item                                           signoff-2 (final-1)             signoff-5 (final-3)
@@ -210,4 +211,4 @@ static IR drop, VDD and VSS                    2.83% and 3.24%                 1
 strip between edge-cost column and notch       6.55 um, needs a hard blockage  none
 ============================================== =============================== ===============================
 
-Weaknesses not yet settled: the ``scan_en`` tree is a balanced tree built at placement, 9 buffers deep after the later repairs (eco-7), and is timed in shift mode only, at 10 ns. The SRAMs are black boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and the DRC deck samples 101 of 504 windows a draw; five draws on release 1.1 found no marker outside the stock rules (runs/drc-seeds.rst). The Liberty views are optimistic at the boundary against the block's own sign-off (see Integration check).
+Weaknesses not yet settled: the ``scan_en`` tree is a balanced tree built at placement, 9 buffers deep after the later repairs (eco-7), and is timed in shift mode only, at 10 ns. The SRAMs are black boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and the DRC deck samples 101 of 504 windows a draw; five draws on release 1.1 found no marker outside the stock rules (runs/drc-seeds.rst). The views' checks are scalars, written at the transitions given under Views, and the resets' checks in the views carry no derate (see View check).
