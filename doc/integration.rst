@@ -150,7 +150,7 @@ Interface           Setup, SS        Hold, SS         Setup, TT        Hold, TT 
 ``scan``, in        480.6 (-15.6)    38.8 (-19.7)     608.5 (-13.5)    11.5 (-12.1)     683.3 (-11.1)    -5.8 (-8.1)
 =================== ================ ================ ================ ================ ================ ================
 
-The views are pessimistic by up to 20 ps on input checks, which are written at the largest transition that the views allow and which the test top's drivers do not reach, and by 1 to 9 ps on output arcs. OpenSTA's scalar checks do not follow the transition at a pin, so a top whose drivers give more than the transitions above must add the difference in delay as margin of its own. The resets are left out, because their constraint is a maximum delay that ignores clock latency, and their checks in the views are OpenSTA's, without derates. The check itself was seen to fail on two bad inputs in ``make check-bad-inputs``: OpenSTA's own model in place of the late and early views (up to 206.5 ps more hold slack than flat timing at the ``cand`` output), and the FF views given as SS. The path-by-path causes of release 1.1's differences are in runs/views-1.rst.
+The views are pessimistic by up to 20 ps on input checks, which are written at the largest transition that the views allow and which the test top's drivers do not reach, and by 1 to 9 ps on output arcs. OpenSTA's scalar checks do not follow the transition at a pin, so a top whose drivers give more than the transitions above must add margin of its own. At SS, each picosecond of data transition above 80 ps costs up to 0.33 ps of setup at an input, and each picosecond of clock transition above 40 ps costs about 0.24 ps of hold at an input and of setup at an output (run views-2, runs/views-1.rst). The resets are left out, because their constraint is a maximum delay that ignores clock latency, and their checks in the views are OpenSTA's, without derates. The check itself was seen to fail on two bad inputs in ``make check-bad-inputs``: OpenSTA's own model in place of the late and early views (up to 206.5 ps more hold slack than flat timing at the ``cand`` output), and the FF views given as SS. The path-by-path causes of release 1.1's differences are in runs/views-1.rst.
 
 Pins
 ----

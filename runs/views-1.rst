@@ -216,3 +216,25 @@ output hold                          +11.1 to +206.5 ps  -3.4 to -3.0 ps
 =================================== ==================== ====================
 
 The new views passed at SS, TT and FF, with all 84 pairs between -20.2 and -1.2 ps, and another corner's views given as SS failed as well. Release 1.2's figures are in runs/release-1.2.rst.
+
+Transitions beyond the views' limits (run views-2)
+--------------------------------------------------
+
+OpenSTA's checks are scalars, so a pin's transition above the one that the checks were written
+at is not seen. Run views-2 wrote the SS arcs of the eco-10 database again with
+``flow/settings/views.tcl`` set to 120 ps on data inputs and 60 ps on the clock pins, against the
+release's 80 and 40 ps, and compared them with the release's arcs (``gpmr_SS_arcs.tsv``):
+
+=========================================== ===================== ===============================
+Arc, SS                                     change, 40 ps more    per ps of transition above the
+                                            on data, 20 on clock  limit
+=========================================== ===================== ===============================
+setup checks at the inputs (588)            +4.0 to +12.9 ps      0.33 ps, data transition
+hold checks at the inputs (588)             +4.6 to +4.7 ps       0.24 ps, clock transition
+latest clock-to-output delays (296)         +4.3 to +4.5 ps       0.23 ps, clock transition
+earliest clock-to-output delays (296)       0.0 ps                .
+=========================================== ===================== ===============================
+
+A top whose drivers exceed the views' transitions at SS should therefore add about a third of the
+excess in data transition to the block's input setup, and a quarter of the excess in clock
+transition to input hold and output setup.
