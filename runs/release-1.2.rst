@@ -65,3 +65,7 @@ six threads beside this run and printed ``11 passed, 0 failed``; it ended at 17:
 Not run here: DRC beyond the deck's own draw on this database (the four extra seeds ran on release
 1.1's, whose routing this release keeps apart from the ECO's cells), and a top level of the
 decoder itself.
+
+The sign-off record (``runs/signoff.csv``) was renewed afterwards by ``signoff run
+signoff/gpmr.toml --record`` on the working build of the same commit (run signoff-10, SIGNOFF
+PASS), whose database gives release 1.2's figures; it held release 1.0's until then.

@@ -51,3 +51,4 @@ signoff-8,b57d188,sign-off (SIGNOFF PASS),21.8,0.0,10.9,0,0,21754.0
 eco-10,59ec828,ECO with detailed route,0.0,0.0,0.0,,0,21557.6
 signoff-9,59ec828,sign-off (SIGNOFF PASS),21.5,0.0,10.8,0,0,21557.6
 release-1.2,59ec828 from a clean clone,make signoff (SIGNOFF PASS),21.5,0.0,10.8,0,0,21557.6
+signoff-10,59ec828,sign-off with --record (SIGNOFF PASS),21.5,0.0,10.8,0,0,21557.6
