@@ -8,13 +8,16 @@ PYTHON ?= python3
 VTS := L SL
 KIT := build/kit/asap7
 SDC := constraints/func.sdc
+# The core clock's period in ps that the flow closes at: one database serves both grades, so it is
+# closed at the 1.2 GHz grade's 833 ps and signed off at 909 ps as well.
+CORE_PERIOD_PS ?= 833
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # trial synthesis at another lane count goes to a folder of its own
 LANES ?=
 OUT := build/flow$(if $(LANES),/lanes$(LANES))
 
-export KIT OUT THREADS SDC LANES
+export KIT OUT THREADS SDC LANES CORE_PERIOD_PS
 export RTL_LIST := $(OUT)/synth/rtl.list
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -50,7 +53,7 @@ $(KIT).restricted: $(KIT).inputs.sha256
 synth: $(OUT)/synth/$(DESIGN).v
 $(OUT)/synth/inputs.sha256: FORCE $(KIT).restricted
 	$(call inputs_hash,flow/synth.tcl flow/abc_delay.script flow/synth_report.py flow/settings.tcl flow/settings/synth.tcl \
-	  $(RTL) $(KIT).restricted,$(LANES))
+	  $(RTL) $(KIT).restricted,$(LANES) $(CORE_PERIOD_PS))
 $(OUT)/synth/$(DESIGN).v: $(OUT)/synth/inputs.sha256 $(KIT).restricted
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL) > $(RTL_LIST)

@@ -1,9 +1,20 @@
+# The grade: the core clock's period in ps, the one figure that differs between the grades. Each
+# sign-off configuration sets it as the mode variable CORE_PERIOD_PS (909 for the 1.1 GHz grade,
+# 833 for the 1.2 GHz grade), and the flow passes it in the environment.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  error "constraints: CORE_PERIOD_PS, the core clock's period in ps, is not set"
+}
+
 # clocks
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # ctl_clk is the clock generator's 2:1 division of clk, rising on every other
 # rising edge of clk, so it is timed as a synchronous clock on its own port
-create_clock -name ctl_clk -period 1818 -waveform {0 909} [get_ports ctl_clk]
+create_clock -name ctl_clk -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports ctl_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -54,7 +65,7 @@ constrain_link $core 455 {tmpl_data[*] tmpl_last tmpl_valid} tmpl_ready
 constrain_link $core 320 {syn_data[*] syn_valid} syn_ready
 constrain_link $core 410 blend_ready {blend_data[*] blend_valid}
 
-# scan ports, unused in functional mode and given half the period
+# scan ports, unused in functional mode and given the template link's 455 ps at both grades
 constrain_link $core 455 {scan_in[*]} {scan_out[*]}
 
 # control clock link
@@ -66,6 +77,6 @@ constrain_link $control 900 \
 # resets
 # both resets are asynchronous and released through a reset_sync in their own
 # domain, so their path to the synchronizers is bounded by one core period
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 # an asynchronous input has no hold requirement at the synchronizer
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

@@ -1,3 +1,14 @@
+# The grade: the core clock's period in ps, the one figure that differs between the grades. Each
+# sign-off configuration sets it as the mode variable CORE_PERIOD_PS (909 for the 1.1 GHz grade,
+# 833 for the 1.2 GHz grade), and the flow passes it in the environment.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  error "constraints: CORE_PERIOD_PS, the core clock's period in ps, is not set"
+}
+
 # clocks
 # the tester drives its shift clock into both clock ports
 create_clock -name scan_clk -period 10000 [get_ports {clk ctl_clk}]
@@ -47,6 +58,6 @@ set_output_delay {*}$tester -min 0 $functional_outputs
 # resets
 # both resets are asynchronous and released through a reset_sync in their own
 # domain, so their path to the synchronizers is bounded by one core period
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 # an asynchronous input has no hold requirement at the synchronizer
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by reading alone, before the RTL was written. Each finding below gives the failing case, its severity, the change made to the plan or the reason for none, and the test or run that covers it. Findings R1 to R14 come from the first review and S1 to S4 from the second. Findings F1 to F5 come from a review of the floorplan that moved the rank pipeline into one channel between the edge-cost columns, made after the RTL freeze by reading the requirements, the specification and the floorplan script and by measuring the placed database of run fp-south.
+The plan was reviewed twice against the requirements, each time by reading alone, before the RTL was written. Each finding below gives the failing case, its severity, the change made to the plan or the reason for none, and the test or run that covers it. Findings R1 to R14 come from the first review and S1 to S4 from the second. Findings F1 to F5 come from a review of the floorplan that moved the rank pipeline into one channel between the edge-cost columns, made after the RTL freeze by reading the requirements, the specification and the floorplan script and by measuring the placed database of run fp-south. Findings G1 to G4 come from a review of the plan for the 1.2 GHz grade, made by reading the requirements, that plan and release 1.2's sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,23 @@ The plan was reviewed twice against the requirements, each time by reading alone
      - low
      - The drop is judged by the sign-off run on the routed block. The candidate store, which measured 3.24% on VSS at the east edge, now stands under an M7 to M9 strap in the channel, and the worst drop there is 1.27% on VDD and 1.19% on VSS (estimates).
      - sign-off ir check of signoff-5
+   * - G1
+     - A new mapping at 833 ps moves the frozen outline. The floorplan derived the die from the synthesized cell area at 52% utilization, rounded to whole rows and sites, and the die-area goal (46,400 to 46,450 um2) fits only the present 623 rows: about 1% more cell area gives 624 rows and 46,589 um2, which fails the goal at both grades and moves the pins.
+     - high
+     - The floorplan takes release 1.2's die and core polygons as fixed figures and reports the utilization they give. The floorplan check judges the die and core polygons against the frozen outline, and its utilization band stays.
+     - the die-area goal in both configurations' sign-off; ``outline/die`` and ``outline/core`` in the floorplan check; the pin table and the LEF's outline and pins compared with release 1.2's in release-2.0
+   * - G2
+     - The template inputs miss at 833 ps. The port delays are fixed in picoseconds, so each port path loses 76 ps: release 1.2's ``tmpl`` inputs go from +54.1 to about -21.9 ps at SS, ``ref`` to +11.5 and ``blend_ready`` to +10.0. These paths run from a fixed pin into a register or a skid buffer's clock-gate enable, which neither mapping nor a pipeline stage reaches.
+     - high
+     - The port classes are in the grade's budget table and are repaired at placement and in the later repairs (registers and gates against their pins, sized input buffers); the gate enable's RTL changes only if that cannot close them.
+     - port slack by interface at SS and FF in grade-1 and in every placed and routed record of the grade
+   * - G3
+     - The shift SDC breaks the grade's reset bound. The grade's ``max_delay_ns = 0.833`` bounds the longest maximum delay in every mode, and the shift SDC bounded the resets at 909 ps, so the grade's constraints check fails in shift mode.
+     - medium
+     - Each mode has one SDC for both grades. The core period and the reset bound come from the mode variable ``CORE_PERIOD_PS``, which each sign-off configuration sets and the flow passes in its environment.
+     - the constraints checks of ``gpmr_1200`` in both modes in release-2.0; ``scripts/check_grades.py`` in CI and in ``make signoff``
+   * - G4
+     - The crossing and control-clock budgets were missing. Paths between ``clk`` and ``ctl_clk`` carry 47 ps of setup uncertainty, so they get 786 ps, and paths inside ``ctl_clk`` lose 152 ps, not 76. A rule of "within 76 ps of the worst at 909 ps" would miss a control path at +120 ps that ends at -32 ps.
+     - low
+     - Both rows are in the grade's budget table, and the population to work on is every endpoint below +10 ps when release 1.2's routed database is timed at 833 ps, by clock group and class.
+     - grade-1: release 1.2's routed database timed at 833 ps by clock group and class, at SS, TT and FF in both modes

@@ -3,7 +3,7 @@ GPMR specification
 
 GPMR reorders the merge candidates of a coding unit that is coded in geometric partitioning mode. For every unit it interpolates the reference template of up to eight uni-prediction candidates, takes absolute differences against the unit's own reconstructed template, and folds them into running costs along the top and left edges. For each of the 64 split modes it then orders the candidates by their cost on part A and on part B, and ranks the split modes by the cost of their best pair of distinct candidates. When the entropy decoder signals a split index and two merge indices, the block looks them up in the ranked tables and sends both candidates' motion and the split mode to the blender.
 
-The decoder carries two instances, one per inter pipeline. Each is one flat block, ``gpmr``, on ASAP7 at 1.1 GHz. The ports, link formats and registers are given in the interface description (GPMR interface). This document gives the function, the pipeline and the implementation figures that verification needs.
+The decoder carries two instances, one per inter pipeline. Each is one flat block, ``gpmr``, on ASAP7, sold in two speed grades from one database and one GDS: 1.1 GHz (level ``gpmr``) and 1.2 GHz (level ``gpmr_1200``). The ports, link formats and registers are given in the interface description (GPMR interface). This document gives the function, the pipeline and the implementation figures that verification needs.
 
 Data formats
 ------------
@@ -244,7 +244,7 @@ Bits [20k + 19 : 20k] hold P(p) of slot k, and bits [255:160] are written as zer
 Memory models
 ~~~~~~~~~~~~~
 
-The kit's macros have one timing view, at typical, so sign-off derates them by 10% and the read takes 240 ps of the 909 ps period. The kit ships no behavioural model of fakeram7_128x64 and fakeram7_64x256, and its model of fakeram_32x46 ORs each write into the old word. The project's own models of all three write plainly, read synchronously, and give an unknown read word after an edge on which the macro is not enabled.
+The kit's macros have one timing view, at typical, so sign-off derates them by 10% and the read takes 240 ps of the 909 ps period, or of 833 ps at the 1.2 GHz grade. The kit ships no behavioural model of fakeram7_128x64 and fakeram7_64x256, and its model of fakeram_32x46 ORs each write into the old word. The project's own models of all three write plainly, read synchronously, and give an unknown read word after an edge on which the macro is not enabled.
 
 Window read
 -----------
@@ -261,6 +261,8 @@ alignment shift, 3 levels                              110
 setup, uncertainty, 5% derate on logic and wire        110
 slack                                                  about 160, 40 more with the macros clocked early
 ===================================================== =====
+
+At the 1.2 GHz grade the period is 76 ps shorter and the slack of the plan is about 84 ps, 40 more with the macros clocked early.
 
 Unit latency figures
 ~~~~~~~~~~~~~~~~~~~~
@@ -296,13 +298,15 @@ The links are framed. A beat that breaks the framing sets a sticky error flag (E
 Clocks, resets and modes
 ------------------------
 
-========== ========== ========= =========================================
-Clock      Port       Period    Use
-========== ========== ========= =========================================
-clk        clk        909 ps    core clock, every unit but ``csr``
-ctl_clk    ctl_clk    1818 ps   control clock, ``csr`` and the AXI4-Lite port
-scan_clk   both       10 ns     scan shift clock, shift mode alone
-========== ========== ========= =========================================
+========== ========== =============== =============== =========================================
+Clock      Port       Period, 1.1 GHz Period, 1.2 GHz Use
+========== ========== =============== =============== =========================================
+clk        clk        909 ps          833 ps          core clock, every unit but ``csr``
+ctl_clk    ctl_clk    1818 ps         1666 ps         control clock, ``csr`` and the AXI4-Lite port
+scan_clk   both       10 ns           10 ns           scan shift clock, shift mode alone
+========== ========== =============== =============== =========================================
+
+The two speed grades are the same silicon: one routed database and one GDS, closed at the 1.2 GHz grade and signed off at both. They differ only in the core clock's period, the control clock's (still divided 2:1) and the bound on the reset inputs, which is one core period. Uncertainty (27 ps setup, 8 ps hold, 47 ps and 28 ps between the two clocks), the 5% derate (10% on the macros), the port budgets in picoseconds, scan shift at 10 ns, the outline, the pins, the macros and the cycle figures are the same at both. Each mode has one constraints file for both grades, whose core period and reset bound come from the variable ``CORE_PERIOD_PS``: 909 in the 1.1 GHz grade's sign-off configuration, 833 in the 1.2 GHz grade's, and 833 in the flow. At 833 ps the register-to-register budget inside ``clk`` is 806 ps, between ``clk`` and ``ctl_clk`` 786 ps, and inside ``ctl_clk`` 1,639 ps, and the ports keep their budgets outside the block, so each port path has 76 ps less inside it than at 909 ps.
 
 ``ctl_clk`` is divided 2:1 from the core clock at the clock generator, with its rising edges on every other rising edge of ``clk``. Paths between the two clocks are ordinary synchronous paths. Each clock has a tree of its own. The core tree starts at a root buffer beside the ``clk`` pin, runs to a buffer at the centre of its sinks and through two four-way levels of equal depth on M6 and M7 to 70 region drivers and to a buffer beside each macro's clock pin. A region holds at most 24 clock gates and free registers within 60 um, and its driver drives them itself; every clock gate with more than 20 registers or a spread over 30 um is cloned. The trunk's last level, the region drivers and the macro buffers are sized to balance the branches and to give the macros their lead. The control clock runs from a root beside its own pin through a buffer of the same cell beside each core trunk buffer on its way, so that both trees follow each other across corners, and its short line of buffers is trimmed by size at the tree stage and again on extracted wires. As built (runs cts-6 and release-1.1) the core tree's mean insertion is 284 ps at SS at the tree stage and 254 ps in sign-off, the control tree ends within 5 ps of it at SS, TT and FF in sign-off, and the macros lead by 30.3 to 47.3 ps at SS and 5.0 to 22.5 ps at FF on extracted wires, against a target of 40 ps at SS. Hold at the macro pins is met at every corner (run release-1.1). Counters and sticky flags live in the core domain and ``csr`` reads them as levels. The only command, CTRL.ENABLE, is a level that the candidate intake samples when it accepts a header.
 
@@ -316,7 +320,7 @@ In ``func`` the core and control clocks run and ``scan_en`` is 0. In ``shift`` b
 Floorplan
 ---------
 
-The outline is L-shaped. Its bounding box is 1.6 : 1, wide, and the entropy decoder's notch takes the northeast corner, 35% of the width by 40% of the height. The die is the L polygon, so the notch has no rows, wires or grid. The core is sized so that the standard cells of the synthesized netlist and the macros fill 52% of it. With 7,102 um2 of cells at six lanes (synthesis of commit 771e1ce) and 13,154 um2 of macros, the core is 38,954 um2, which gives a die of 272.6 x 170.4 um with the notch above y = 102.3 um east of x = 177.2 um. The outline follows the netlist until RTL freeze and is fixed from then on.
+The outline is L-shaped. Its bounding box is 1.6 : 1, wide, and the entropy decoder's notch takes the northeast corner, 35% of the width by 40% of the height. The die is the L polygon, so the notch has no rows, wires or grid. The core is sized so that the standard cells of the synthesized netlist and the macros fill 52% of it. With 7,102 um2 of cells at six lanes (synthesis of commit 771e1ce) and 13,154 um2 of macros, the core is 38,954 um2, which gives a die of 272.6 x 170.4 um with the notch above y = 102.3 um east of x = 177.2 um. The outline followed the netlist until RTL freeze and is fixed from then on: the floorplan takes the frozen die and core polygons as figures, so a new mapping, such as the one for the 1.2 GHz grade, keeps the die, the rows and the pins where they are and only the utilization moves.
 
 ====================== ================================ ==================================================================
 Region                 Box (um)                         Contents

@@ -133,7 +133,7 @@ proc macro_box {role index} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-# outline from the synthesized area
+# outline: the frozen polygons, and the utilization the synthesized area gives them
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -145,49 +145,28 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+lassign $die_polygon - - die_width - - notch_y notch_x - - die_height
+lassign $core_polygon core_x0 core_y0 core_x1 - - notch_core_y notch_core_x - - core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set core_rows [expr {round($core_height / $row_height)}]
+if {abs($core_rows * $row_height - $core_height) > 1e-6} {
+  error "floorplan: the core's height [fmt $core_height] um is not a whole number of rows"
+}
+set core_area [expr {$core_width * $core_height - ($core_x1 - $notch_core_x) * ($core_y1 - $notch_core_y)}]
+puts "outline: cells [fmt $cell_area] um2, macros [fmt $macro_area] um2, core [fmt $core_area] um2,\
+  [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]% utilized after synthesis"
+puts "outline: die [fmt $die_width] x [fmt $die_height] um, notch from x [fmt $notch_x] y [fmt $notch_y]"
 
-# the L core is the bounding box less the notch, both inset by the margin
-set notch_share [expr {$notch_width_share * $notch_height_share}]
-set a [expr {$aspect_ratio * (1.0 - $notch_share)}]
-set b [expr {-2.0 * $core_margin * ($aspect_ratio + 1.0)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set core_rows [expr {int(ceil(($height - 2 * $core_margin) / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_sites [expr {int(ceil(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width))}]
-
-# the south row of macros (window cluster, edge-cost block, result store) sets the least width
+# the south row of macros (window cluster, edge-cost block, result store) must fit the core
 lassign [macro_size [macro_at window_bank 0]] bank_width bank_height
 lassign [macro_size [macro_at edge_cost 0]] cost_width cost_height
 lassign [macro_size [macro_at result_store 0]] result_width result_height
 set least_width [expr {4 * $bank_width + 2 * $pin_channel + $lane_channel + 2 * $cost_width + $edge_cost_channel \
                        + $result_width + 2 * $min_macro_gap}]
-if {$core_sites * $site_width < $least_width} {
-  set core_sites [expr {int(ceil($least_width / $site_width))}]
-  set core_rows [expr {int(ceil((($core_sites * $site_width + 2 * $core_margin) / $aspect_ratio - 2 * $core_margin) / $row_height))}]
-  set core_height [expr {$core_rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $core_margin}]
-  puts "outline: widened to [fmt $least_width] um of core for the macros, below the target utilization"
+if {$core_width < $least_width} {
+  error "floorplan: the core's [fmt $core_width] um are narrower than the macros' [fmt $least_width] um"
 }
-set core_width [expr {$core_sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set notch_core_x [expr {$core_x0 + [snap [expr {(1.0 - $notch_width_share) * $die_width - 2 * $core_margin}] $site_width]}]
-set notch_core_y [expr {$core_y0 + [snap [expr {(1.0 - $notch_height_share) * $die_height - 2 * $core_margin}] $row_height]}]
-set notch_x [expr {$notch_core_x + $core_margin}]
-set notch_y [expr {$notch_core_y + $core_margin}]
-
-set die_polygon [lmap value [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] {fmt $value}]
-set core_polygon [lmap value [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $notch_core_y $notch_core_x $notch_core_y $notch_core_x $core_y1 $core_x0 $core_y1] {fmt $value}]
-puts "outline: cells [fmt $cell_area] um2, macros [fmt $macro_area] um2, core target [fmt $core_target] um2"
-puts "outline: die [fmt $die_width] x [fmt $die_height] um, notch from x [fmt $notch_x] y [fmt $notch_y]"
 
 # this OpenROAD takes the L polygon as the die, and makes rows only inside its core polygon
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site

@@ -10,6 +10,14 @@ set_parasitics
 set block [ord::get_db_block]
 file mkdir $out/route
 
+# The constraints, read again once the wires are known: the port delays' reference register is
+# chosen on them, and the flow leaves the scan enable free as read_stage does.
+proc read_constraints {} {
+  global sdc
+  read_sdc $sdc
+  unset_case_analysis [get_ports scan_en]
+}
+
 # global route, judged by its overflow
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -21,6 +29,8 @@ if {[catch {global_route -congestion_iterations $congestion_iterations \
   error "route: global route left overflow, see $out/route/congestion.rpt: $message"
 }
 estimate_parasitics -global_routing
+# the port delays' reference register chosen on the global routes, ahead of every repair
+read_constraints
 report_timing_summary "global route" $out/route/summary_global.txt
 
 # Electrical repair on the global routes, with a margin: the extracted slews of long nets read
@@ -78,6 +88,8 @@ write_spef $out/route/$design.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out/route/$design.spef
 }
+# the port delays' reference register chosen again, on the routed wires, as in the ECO and sign-off
+read_constraints
 
 # reports
 set violations 0

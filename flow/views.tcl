@@ -211,15 +211,17 @@ if {$view eq "liberty"} {
   close $arcs
 }
 
-# One mode's constraints as the timer holds them on the final database. The parasitics go in first,
-# because the port delays' reference register is chosen on them when the constraints are read.
+# One mode's constraints at one grade (VIEW_LEVEL, with its CORE_PERIOD_PS), as the timer holds them
+# on the final database. The parasitics go in first, because the port delays' reference register is
+# chosen on them when the constraints are read.
 if {$view eq "sdc"} {
   set mode $::env(VIEW_MODE)
+  set level $::env(VIEW_LEVEL)
   set sdc constraints/$mode.sdc
   read_db $out/final/$design.odb
   read_spef $out/views/$design.spef
   read_sdc $sdc
-  write_sdc -no_timestamp $out/views/${design}_$mode.sdc
+  write_sdc -no_timestamp $out/views/${level}_$mode.sdc
 }
 
 # Pin table: each signal port's edge, layer and centre. Edges are the sides of the die polygon,

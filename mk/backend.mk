@@ -43,10 +43,12 @@ $(OUT)/final/$(DESIGN).gds: $(OUT)/final/inputs.sha256 $(OUT)/eco/$(DESIGN).odb
 # Liberty, each mode's SDC and the pin table in a session of its own. The corners run side by side.
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
+# each grade's level and core period in ps: the SDC views are written for both
+VIEW_GRADES := gpmr:909 gpmr_1200:833
 views: $(OUT)/views/views.done
 $(OUT)/views/inputs.sha256: FORCE $(OUT)/final/inputs.sha256
 	$(call inputs_hash,flow/views.tcl flow/view_liberty.py flow/settings/views.tcl $(BACKEND_TCL) constraints/func.sdc \
-	  constraints/shift.sdc $(OUT)/final/inputs.sha256,$(VIEW_CORNERS) $(VIEW_MODES))
+	  constraints/shift.sdc $(OUT)/final/inputs.sha256,$(VIEW_CORNERS) $(VIEW_MODES) $(VIEW_GRADES))
 $(OUT)/views/views.done: $(OUT)/views/inputs.sha256 $(OUT)/final/$(DESIGN).gds
 	$(call run_stage,views,VIEW=layout $(OPENROAD) flow/views.tcl)
 	@for corner in $(VIEW_CORNERS); do \
@@ -58,11 +60,14 @@ $(OUT)/views/views.done: $(OUT)/views/inputs.sha256 $(OUT)/final/$(DESIGN).gds
 	for corner in $(VIEW_CORNERS); do \
 	  wait -n || { tail -n 20 $(OUT)/views/liberty_*.log; exit 1; }; \
 	done
-	@for mode in $(VIEW_MODES); do \
-	  VIEW=sdc VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(OUT)/views/sdc_$$mode.log 2>&1 || \
-	    { tail -20 $(OUT)/views/sdc_$$mode.log; exit 1; }; \
+	@for grade in $(VIEW_GRADES); do \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW=sdc VIEW_MODE=$$mode VIEW_LEVEL=$${grade%%:*} CORE_PERIOD_PS=$${grade##*:} $(OPENROAD) flow/views.tcl \
+	      > $(OUT)/views/sdc_$${grade%%:*}_$$mode.log 2>&1 || { tail -20 $(OUT)/views/sdc_$${grade%%:*}_$$mode.log; exit 1; }; \
+	  done; \
 	done
 	@VIEW=pins $(OPENROAD) flow/views.tcl > $(OUT)/views/pins.log 2>&1 || { tail -20 $(OUT)/views/pins.log; exit 1; }
 	@ls $(OUT)/views/$(DESIGN).{gds,lef,v,spef} $(addprefix $(OUT)/views/$(DESIGN)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
 	  $(addprefix $(OUT)/views/$(DESIGN)_,$(addsuffix _early.lib,$(VIEW_CORNERS))) \
-	  $(addprefix $(OUT)/views/$(DESIGN)_,$(addsuffix .sdc,$(VIEW_MODES))) $(OUT)/views/$(DESIGN)_pins.csv > $@
+	  $(foreach grade,$(VIEW_GRADES),$(addprefix $(OUT)/views/$(firstword $(subst :, ,$(grade)))_,$(addsuffix .sdc,$(VIEW_MODES)))) \
+	  $(OUT)/views/$(DESIGN)_pins.csv > $@

@@ -43,7 +43,7 @@ check-bad-inputs:
 	rm -rf $(BAD_INPUTS)
 	mkdir -p $(BAD_INPUTS)/scan-swapped $(BAD_INPUTS)/scan-reordered $(BAD_INPUTS)/xcheck $(BAD_INPUTS)/withdrawn \
 	  $(BAD_INPUTS)/slvt $(BAD_INPUTS)/floorplan $(BAD_INPUTS)/prefix-accum $(BAD_INPUTS)/views-nominal \
-	  $(BAD_INPUTS)/views-corner
+	  $(BAD_INPUTS)/views-corner $(BAD_INPUTS)/grades/signoff
 
 # bad inputs
 	$(PYTHON) tests/bad_inputs/scan_chains.py $(SCAN_CHAINS) $(BAD_INPUTS)/scan-swapped/scan_chains.txt swapped
@@ -60,6 +60,10 @@ check-bad-inputs:
 	cp $(OUT)/views/$(DESIGN)_SS_nominal.lib $(BAD_INPUTS)/views-nominal/$(DESIGN)_SS.lib
 	cp $(OUT)/views/$(DESIGN)_FF.lib $(BAD_INPUTS)/views-corner/$(DESIGN)_SS.lib
 	cp $(OUT)/views/$(DESIGN)_FF_early.lib $(BAD_INPUTS)/views-corner/$(DESIGN)_SS_early.lib
+	cp signoff/*.toml $(BAD_INPUTS)/grades/signoff/
+	cp design.json design_1200.json $(BAD_INPUTS)/grades/
+	sed -i '0,/CORE_PERIOD_PS = "833"/s//CORE_PERIOD_PS = "909"/' $(BAD_INPUTS)/grades/signoff/gpmr_1200.toml
+	grep -c 'CORE_PERIOD_PS = "909"' $(BAD_INPUTS)/grades/signoff/gpmr_1200.toml
 
 # checks
 	$(call expect_failure,scan-swapped,$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) \
@@ -84,10 +88,32 @@ check-bad-inputs:
 	  --liberty $(BAD_INPUTS)/views-corner --out $(BAD_INPUTS)/views-corner/check,\
 	  ^view check: SS [a-z]+ input setup: views \+[0-9.]+ ps against flat$$)
 
+	$(call expect_failure,grades,$(PYTHON) scripts/check_grades.py --root $(BAD_INPUTS)/grades,\
+	  ^grades: FAIL gpmr_1200/func/CORE_PERIOD_PS: 909 ps)
+
 	@caught=$$(grep -c '^CAUGHT' $(BAD_INPUTS)/steps || true); \
 	missed=$$(grep -c '^MISSED' $(BAD_INPUTS)/steps || true); \
-	if [[ $$missed -ne 0 || $$caught -ne 9 ]]; then \
-	  echo "check-bad-inputs: FAIL, $$caught of 9 bad inputs rejected"; \
+	if [[ $$missed -ne 0 || $$caught -ne 10 ]]; then \
+	  echo "check-bad-inputs: FAIL, $$caught of 10 bad inputs rejected"; \
 	  exit 1; \
 	fi; \
 	echo "check-bad-inputs: PASS, every check rejected its bad input"
+
+# Setup by clock group and path class on a routed database, at every corner in both modes, at the
+# grade that CORE_PERIOD_PS names (scripts/timing_classes.tcl). The six sessions run side by side.
+CLASSES_ODB ?= $(OUT)/final/$(DESIGN).odb
+CLASSES_SPEF ?= $(OUT)/eco/$(DESIGN).spef
+CLASSES_OUT ?= build/timing-classes/$(CORE_PERIOD_PS)
+.PHONY: timing-classes
+timing-classes:
+	@rm -rf $(CLASSES_OUT) && mkdir -p $(CLASSES_OUT)
+	@for corner in SS TT FF; do for mode in func shift; do \
+	  CORNER=$$corner MODE=$$mode ODB=$(CLASSES_ODB) SPEF=$(CLASSES_SPEF) RESULT=$(CLASSES_OUT)/$${corner}_$$mode.tsv \
+	    THREADS=2 $(OPENROAD) scripts/timing_classes.tcl > $(CLASSES_OUT)/$${corner}_$$mode.log 2>&1 & \
+	done; done; \
+	failed=0; for job in 1 2 3 4 5 6; do wait -n || failed=1; done; \
+	grep -h '^timing classes' $(CLASSES_OUT)/*.log; \
+	test $$failed -eq 0 && [[ $$(ls $(CLASSES_OUT)/*.tsv | wc -l) -eq 6 ]]
+	@{ head -1 $(CLASSES_OUT)/SS_func.tsv; for file in $(CLASSES_OUT)/{SS,TT,FF}_{func,shift}.tsv; do tail -n +2 $$file; done; } \
+	  > $(CLASSES_OUT)/classes.tsv
+	@echo "timing-classes: $(CLASSES_OUT)/classes.tsv"

@@ -151,7 +151,21 @@ set die [points [$block getDieAreaPolygon]]
 set core_area [polygon_area $core]
 
 # flow settings against the targets
-judge settings/utilization [expr {abs($utilization - 0.52) < 1e-6}] "the flow sizes the core for [expr {100 * $utilization}]%, the target is 52%"
+judge settings/utilization [expr {abs($utilization - 0.52) < 1e-6}] "the outline was sized for [expr {100 * $utilization}]%, the target is 52%"
+
+# the frozen outline: the die and core polygons of the RTL freeze (0.001 um, the database unit)
+set frozen_die {{0 0} {272.592 0} {272.592 102.330} {177.174 102.330} {177.174 170.370} {0 170.370}}
+set frozen_core {{1.080 1.080} {271.512 1.080} {271.512 101.250} {176.094 101.250} {176.094 169.290} {1.080 169.290}}
+proc same_polygon {found frozen} {
+  global dbu
+  set wanted [lmap corner $frozen {lmap value $corner {expr {round($value * $dbu)}}}]
+  return [expr {[lsort $found] eq [lsort $wanted]}]
+}
+proc show_polygon {corners} {
+  return [join [lmap corner $corners {format (%.3f,%.3f) [um [lindex $corner 0]] [um [lindex $corner 1]]}] " "]
+}
+judge outline/die [same_polygon $die $frozen_die] "die [show_polygon $die]"
+judge outline/core [same_polygon $core $frozen_core] "core [show_polygon $core]"
 set limit_layer [$tech findLayer M7]
 set top_signal [$tech findLayer [lindex $signal_layers end]]
 set top_clock [$tech findLayer [lindex $clock_layers end]]

@@ -1,9 +1,10 @@
-# outline
+# Outline, frozen at the RTL freeze: the L die and its core, in um, as release 1.2 derived them from
+# its netlist at 52% utilization (aspect ratio 1.6, the notch 35% of the width and 40% of the height,
+# a 1.08 um core margin). They are fixed figures, so that a new mapping keeps the die, the rows and
+# the pins where they are; the utilization they give is reported.
 set utilization 0.52
-set aspect_ratio 1.6
-set notch_width_share 0.35
-set notch_height_share 0.40
-set core_margin 1.08
+set die_polygon {0 0 272.592 0 272.592 102.330 177.174 102.330 177.174 170.370 0 170.370}
+set core_polygon {1.080 1.080 271.512 1.080 271.512 101.250 176.094 101.250 176.094 169.290 1.080 169.290}
 
 # macro plan
 set pin_channel 8.0
