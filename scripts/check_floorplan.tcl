@@ -156,16 +156,31 @@ judge settings/utilization [expr {abs($utilization - 0.52) < 1e-6}] "the outline
 # the frozen outline: the die and core polygons of the RTL freeze (0.001 um, the database unit)
 set frozen_die {{0 0} {272.592 0} {272.592 102.330} {177.174 102.330} {177.174 170.370} {0 170.370}}
 set frozen_core {{1.080 1.080} {271.512 1.080} {271.512 101.250} {176.094 101.250} {176.094 169.290} {1.080 169.290}}
+# The database gives the core polygon row by row, with a vertex at every row edge: those between
+# collinear neighbours are dropped before the corners are compared.
+proc corners_only {points} {
+  set count [llength $points]
+  set kept {}
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points [expr {($i + $count - 1) % $count}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    lassign [lindex $points [expr {($i + 1) % $count}]] x2 y2
+    if {($x1 - $x0) * ($y2 - $y1) - ($y1 - $y0) * ($x2 - $x1) != 0} {
+      lappend kept [list $x1 $y1]
+    }
+  }
+  return $kept
+}
 proc same_polygon {found frozen} {
   global dbu
   set wanted [lmap corner $frozen {lmap value $corner {expr {round($value * $dbu)}}}]
-  return [expr {[lsort $found] eq [lsort $wanted]}]
+  return [expr {[lsort [corners_only $found]] eq [lsort $wanted]}]
 }
 proc show_polygon {corners} {
   return [join [lmap corner $corners {format (%.3f,%.3f) [um [lindex $corner 0]] [um [lindex $corner 1]]}] " "]
 }
-judge outline/die [same_polygon $die $frozen_die] "die [show_polygon $die]"
-judge outline/core [same_polygon $core $frozen_core] "core [show_polygon $core]"
+judge outline/die [same_polygon $die $frozen_die] "die [show_polygon [corners_only $die]]"
+judge outline/core [same_polygon $core $frozen_core] "core [show_polygon [corners_only $core]]"
 set limit_layer [$tech findLayer M7]
 set top_signal [$tech findLayer [lindex $signal_layers end]]
 set top_clock [$tech findLayer [lindex $clock_layers end]]
