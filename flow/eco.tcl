@@ -218,7 +218,31 @@ proc footprint {inst} {
   list $cell {*}[$inst getLocation] [$inst getOrient]
 }
 
-if {$setup_misses || $electrical || $hold_misses || $control_off} {
+# Every switching input reaches its logic through a buffer beside its pin. buffer_ports at placement
+# skips the scan inputs, which have no load until the chains are stitched; the stitch then ties each
+# to its chain's first flop, and the later repairs buffered all but a short one (scan_in[5] in run
+# grade-2, whose sign-off failed port_buffers and its hold by 5 ps).
+proc unbuffered_inputs {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$bterm getName] in {clk ctl_clk}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+set unbuffered [unbuffered_inputs $block]
+puts "eco: [llength $unbuffered] inputs meet logic with no buffer: [lmap bterm $unbuffered {$bterm getName}]"
+
+if {$setup_misses || $electrical || $hold_misses || $control_off || [llength $unbuffered]} {
   # cells and pins before the repair
   set masters {}
   set footprints {}
@@ -238,8 +262,16 @@ if {$setup_misses || $electrical || $hold_misses || $control_off} {
     trim_control {}
   }
 
-  # repair
+  # repair, after the missing port buffers
   global_route -start_incremental
+  foreach bterm $unbuffered {
+    set box [$bterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    insert_buffer -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_cell $port_buffer_cell -buffer_name port_buffer_$name \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   unset_dont_use [get_lib_cells $hold_cells]

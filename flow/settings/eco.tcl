@@ -11,3 +11,6 @@ set hold_target 6
 set vt_swap_rounds 6
 set vt_swap_paths 2000
 set vt_swap_margin 20
+
+# the buffer that the ECO puts at an input whose net meets logic without one
+set port_buffer_cell BUFx2_ASAP7_75t_L
