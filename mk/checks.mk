@@ -109,7 +109,7 @@ timing-classes:
 	@rm -rf $(CLASSES_OUT) && mkdir -p $(CLASSES_OUT)
 	@for corner in SS TT FF; do for mode in func shift; do \
 	  CORNER=$$corner MODE=$$mode ODB=$(CLASSES_ODB) SPEF=$(CLASSES_SPEF) RESULT=$(CLASSES_OUT)/$${corner}_$$mode.tsv \
-	    THREADS=2 $(OPENROAD) scripts/timing_classes.tcl > $(CLASSES_OUT)/$${corner}_$$mode.log 2>&1 & \
+	    THREADS=1 $(OPENROAD) scripts/timing_classes.tcl > $(CLASSES_OUT)/$${corner}_$$mode.log 2>&1 & \
 	done; done; \
 	failed=0; for job in 1 2 3 4 5 6; do wait -n || failed=1; done; \
 	grep -h '^timing classes' $(CLASSES_OUT)/*.log; \

@@ -52,3 +52,11 @@ eco-10,59ec828,ECO with detailed route,0.0,0.0,0.0,,0,21557.6
 signoff-9,59ec828,sign-off (SIGNOFF PASS),21.5,0.0,10.8,0,0,21557.6
 release-1.2,59ec828 from a clean clone,make signoff (SIGNOFF PASS),21.5,0.0,10.8,0,0,21557.6
 signoff-10,59ec828,sign-off with --record (SIGNOFF PASS),21.5,0.0,10.8,0,0,21557.6
+grade-2,b820a8e,placement at 833 ps (ideal clocks),2.8,0.0,-7.9,,,
+grade-2,b820a8e,tree at 833 ps,10.2,0.0,0.0,,,21643.4
+grade-2,b820a8e,global and detailed route at 833 ps,1.8,0.0,-1.3,0,0,21673.6
+grade-2,d0a4a6b,ECO at 833 ps with port buffers,20.6,0.0,0.0,,0,21692.8
+signoff-10b,b820a8e with its ECO,sign-off of both grades (failed port_buffers and hold on scan_in[5]),20.6,0.0,-5.1,0,0,
+signoff-11,d0a4a6b,make signoff at both grades (record stale; then --record: SIGNOFF PASS at both),20.6,0.0,11.0,0,0,21692.8
+release-2.0,0793ac8 from a clean clone,make signoff at both grades (SIGNOFF PASS twice),20.6,0.0,11.0,0,0,21692.8
+drc-seeds-2,d0a4a6b (release 2.0's database),drc check on four more seeds (all passed),,,,,0,
