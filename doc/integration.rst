@@ -159,7 +159,7 @@ Pins
 
 The pin table ``gpmr_pins.csv`` lists every signal port with its interface, direction, edge, layer and centre in um, in bus order. ``make views`` writes it, and it can be written alone from a final database with ``VIEW=pins openroad -no_init -no_splash -exit flow/views.tcl`` (with ``OUT``, ``KIT``, ``SDC`` and ``THREADS`` set as for the flow). Its edges are the sides of the die polygon, and the notch's own sides are named ``notch south`` and ``notch west``.
 
-In release 2.0, as in releases 1.2 and 1.1 and final-3, the 491 signal pins lie on four sides. Each group is spread evenly over its span, from the south end or the west end, in the order given.
+In release 2.0, as in releases 1.2 and 1.1 and final-3, the 491 signal pins lie on four sides; release 2.0's pin table and abstract equal release 1.2's (runs/release-2.0.rst). Each group is spread evenly over its span, from the south end or the west end, in the order given.
 
 =============== ============ ====== ===================== ======================================================================
 Interface       Edge         Layer  Span (um)             Order

@@ -62,4 +62,15 @@ The worst setup path at SS is ``lane_line[43]_reg`` to ``u_lane_array.column[69]
 
 Every figure of both sign-off reports equals that of the working build of commit d0a4a6b (run signoff-11 with ``--record``), bar the bench's run time; the route and ECO summaries, the final DEF and both pictures are byte for byte the same, and KLayout's layout comparison finds the two GDS files equal (they differ only in the time stamps of their records). So the DRC draws of runs/drc-seeds-2.rst and the port slack of the integration notes, made on the working build, are the release's.
 
-Pins and outline: not compared yet with release 1.2's (``scripts/compare_views.py``).
+Pins and outline. ``scripts/compare_views.py`` compared release 2.0's pin table and LEF abstract
+(``build/flow/views`` of the working build, whose final DEF equals the clean clone's) with release
+1.2's, rebuilt from commit 59ec828 for run grade-1: its pin table written by ``VIEW=pins`` of
+``flow/views.tcl`` and its abstract by ``write_abstract_lef``, both from its route-stage database,
+since pins and outline do not move after the floorplan. Result::
+
+   compare views: PASS pin table: 491 rows against 491
+   compare views: PASS abstract outline: SIZE 272.592 BY 170.37 against 272.592 BY 170.37
+   compare views: PASS abstract pins: 493 pins against 493, 0 differ
+
+The comparison reads each pin's direction, use, layers and shapes, and leaves the obstructions out.
+Given a pin table with one pin moved from M4 to M5, it failed on that row.

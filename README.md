@@ -70,7 +70,7 @@ Release 2.0's own targets, beside release 1.2's figures at 909 ps.
 | cells | recorded | 58,123 routed | 59,355 routed | release-2.0, 0793ac8 |
 | Liberty views against flat timing | within +5 / -30 ps at SS, TT and FF | -20.2 to -1.2 ps | -20.1 to 0.0 ps | release-2.0, 0793ac8 |
 | DRC beyond the sample | four more seeds on the new database | five draws on release 1.1's database | four more seeds passed, no marker outside the stock rules, about 174 distinct windows of 504 (estimate) | drc-seeds-2 |
-| pin table, LEF outline and pins | equal to release 1.2's | . | not compared: release 1.2's rebuild for grade-1 had not routed when this was written | release-2.0, 0793ac8 |
+| pin table, LEF outline and pins | equal to release 1.2's | . | equal: 491 pin-table rows, the abstract's SIZE 272.592 BY 170.37 and its 493 pins (`scripts/compare_views.py`, against release 1.2 rebuilt for grade-1) | release-2.0, 0793ac8 |
 
 Trial synthesis of commit 771e1ce gave 55,978 cells at six lanes, 57,700 at eight and 66,197 at twelve (`make synth LANES=N`), so six lanes lie nearest the planned 48,000. The count stays above the plan because the ranking, sorting and lane logic came out larger than estimated, and because synthesis maps for delay. The frozen RTL gives 55,224 cells after synthesis, the same netlist at 833 ps as at 909 ps (the mapping script maps for the least delay and has no delay target, runs/grade-2.rst). Clock-gate clones, the tree's buffers, 677 hold buffers from the clock-tree stage, the route stage's repairs and the ECO bring the routed block to 59,355 (run release-2.0).
 
@@ -108,7 +108,7 @@ Weaknesses found on the way and not settled: the clock gates take 26 to 52 ps by
 
 ## Release 2.0
 
-Release 2.0 is commit 0793ac8, as built by run release-2.0, where a clean clone's `make signoff` gave `SIGNOFF PASS` for both `gpmr` and `gpmr_1200` and passed the project's seven own checks. One database and one GDS serve both grades. The hand-off to the decoder's top level is the restricted kit script (`flow/kit/restrict_kit.sh`), the constraints of both modes (with `CORE_PERIOD_PS` set to 909 or 833), the views that `make views` writes under `build/flow/views/` (GDS, L-shaped LEF abstract, final netlist, SPEF, a late and an early Liberty model at SS, TT and FF, the SDC of each mode at each grade, `gpmr_<mode>.sdc` at 909 ps and `gpmr_1200_<mode>.sdc` at 833 ps, and the pin table `gpmr_pins.csv`), and the integration notes (`doc/integration.rst`), whose figures are release 2.0's. Build it with `git checkout 0793ac8` and `make signoff`. The pin table and the LEF abstract have not been compared with release 1.2's yet.
+Release 2.0 is commit 0793ac8, as built by run release-2.0, where a clean clone's `make signoff` gave `SIGNOFF PASS` for both `gpmr` and `gpmr_1200` and passed the project's seven own checks. One database and one GDS serve both grades. The hand-off to the decoder's top level is the restricted kit script (`flow/kit/restrict_kit.sh`), the constraints of both modes (with `CORE_PERIOD_PS` set to 909 or 833), the views that `make views` writes under `build/flow/views/` (GDS, L-shaped LEF abstract, final netlist, SPEF, a late and an early Liberty model at SS, TT and FF, the SDC of each mode at each grade, `gpmr_<mode>.sdc` at 909 ps and `gpmr_1200_<mode>.sdc` at 833 ps, and the pin table `gpmr_pins.csv`), and the integration notes (`doc/integration.rst`), whose figures are release 2.0's. Build it with `git checkout 0793ac8` and `make signoff`. The pin table and the LEF abstract's outline and pins equal release 1.2's (runs/release-2.0.rst, Pins and outline).
 
 ## Releases 1.2, 1.1 and 1.0
 
