@@ -47,7 +47,7 @@ port register skew                         23.1 ps            20.1 ps           
 clock-pin slew at TT                       40.6 ps            42.5 ps            42.5 ps
 total power at TT on the workload          127.1 mW           127.4 mW           135.2 mW
 of it in the SRAMs / clock tree            113.4 / 4.71 mW    113.4 / 4.90 mW    120.0 / 5.35 mW
-leakage at TT                              not measured           3.21 mW            3.21 mW
+leakage at TT                              3.20 mW (1)        3.21 mW            3.21 mW
 static IR drop                             1.27%              1.27%              1.36%
 cells, synthesized / routed                55,224 / 58,123    55,224 / 59,355    the same database
 cell area, routed                          8,270 um2          8,406 um2          the same
@@ -57,6 +57,11 @@ drc stock markers (the deck's draw)        .                  61,480            
 Liberty views less flat timing, 78 pairs   -20.2 to -1.2 ps   -20.1 to -1.5 ps (timed at 833 ps)
 ========================================== ================== ================== ==================
 
+
+(1) ``scripts/leakage.tcl`` (OpenSTA's report_power at TT) on release 1.2's database rebuilt for
+run grade-1: 3.201 mW, of which 3.094 mW in the SRAMs; on release 2.0's database the same script
+gives 3.208 mW, as sign-off's 3.21 mW. The standard cells leak 0.114 mW against 0.107 mW, 6% more,
+with 458 more SLVT cells and 1,232 more cells in all.
 
 The worst setup path at SS is ``lane_line[43]_reg`` to ``u_lane_array.column[69]_reg`` at both grades (+20.6 ps at 833 ps, +96.6 ps at 909 ps), through one lane's interpolation. The worst hold path, at FF in both modes and at both grades, is ``blend_data[42]_reg`` to ``u_split_rank.held_orders[37]_reg`` (+11.0 ps). The ECO's own timing read +20.6 ps of setup at SS, the same as sign-off's.
 

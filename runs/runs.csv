@@ -60,3 +60,4 @@ signoff-10b,b820a8e with its ECO,sign-off of both grades (failed port_buffers an
 signoff-11,d0a4a6b,make signoff at both grades (record stale; then --record: SIGNOFF PASS at both),20.6,0.0,11.0,0,0,21692.8
 release-2.0,0793ac8 from a clean clone,make signoff at both grades (SIGNOFF PASS twice),20.6,0.0,11.0,0,0,21692.8
 drc-seeds-2,d0a4a6b (release 2.0's database),drc check on four more seeds (all passed),,,,,0,
+grade-1,59ec828 rebuilt; timed at 833 ps,release 1.2's routed database timed at 833 ps by class,-54.5,-46123.3,10.8,,,21557.6

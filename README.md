@@ -57,16 +57,16 @@ Release 2.0's own targets, beside release 1.2's figures at 909 ps.
 
 | Target | Aim | Release 1.2 (909 ps) | Release 2.0 | Runs |
 |---|---|---|---|---|
-| setup at SS at 833 ps | at least +10 ps | about -54.5 ps (planned figure; timed in grade-1) | +20.6 ps | grade-1; release-2.0, 0793ac8 |
+| setup at SS at 833 ps | at least +10 ps | -54.5 ps, 891 endpoints below +10 ps (grade-1) | +20.6 ps | grade-1; release-2.0, 0793ac8 |
 | setup at SS at 909 ps | no negative slack | +21.5 ps | +96.6 ps | release-1.2; release-2.0, 0793ac8 |
 | hold, both modes, SS, TT, FF, both grades | at least +5 ps | +10.8 ps (func, FF) | +11.0 ps (func and shift, FF) | release-2.0, 0793ac8 |
-| port paths at SS, 833 ps | met; release 1.2's `tmpl` inputs about -21.9 ps | `tmpl` +54.1, `ref` +87.5, `blend_ready` +86.0 ps at 909 ps | `tmpl` inputs +27.5, `ref` inputs +32.6, `blend_ready` +39.3 ps | release-2.0, 0793ac8 |
+| port paths at SS, 833 ps | met; release 1.2's `tmpl` inputs about -21.9 ps | at 833 ps: `tmpl` -21.9, `ref` +11.5, `blend_ready` +10.1 ps (grade-1) | `tmpl` inputs +27.5, `ref` inputs +32.6, `blend_ready` +39.3 ps | release-2.0, 0793ac8 |
 | `clk` mean insertion at the registers, SS | at most 300 ps at the tree stage | 284.0 ps (tree stage), 274.9 ps (extracted), 253.6 ps (sign-off) | 283.7 ps (tree stage), 270.6 ps (extracted), 249.5 ps (sign-off) | grade-2; release-2.0, 0793ac8 |
 | spread at the registers, SS | at most 58 ps | 39.1 ps (tree stage), 46.5 ps (extracted) | 44.1 ps (tree stage), 50.6 ps (extracted) | grade-2 |
 | `clk` and `ctl_clk` ending together, SS, TT, FF | within 10 ps in sign-off | +4.9, +0.3, -2.8 ps | +5.6, +0.7, -2.1 ps (`ctl_clk` less `clk`) | release-2.0, 0793ac8 |
 | SLVT share | at most 25%, 20% planned | 9.9% | 10.5% | release-2.0, 0793ac8 |
 | IR drop | within 2.5% at both grades | 1.27% | 1.36% at 833 ps, 1.27% at 909 ps | release-2.0, 0793ac8 |
-| power and leakage at TT (estimates) | recorded beside release 1.2's | 127.1 mW, clock tree 4.71 mW, leakage not measured | 135.2 mW at 833 ps and 127.4 mW at 909 ps; leakage 3.21 mW | release-2.0, 0793ac8 |
+| power and leakage at TT (estimates) | recorded beside release 1.2's | 127.1 mW, clock tree 4.71 mW; leakage 3.20 mW (`scripts/leakage.tcl` on its rebuilt database, which gives 3.21 mW on release 2.0's) | 135.2 mW at 833 ps and 127.4 mW at 909 ps; leakage 3.21 mW | release-2.0, 0793ac8 |
 | cells | recorded | 58,123 routed | 59,355 routed | release-2.0, 0793ac8 |
 | Liberty views against flat timing | within +5 / -30 ps at SS, TT and FF | -20.2 to -1.2 ps | -20.1 to 0.0 ps | release-2.0, 0793ac8 |
 | DRC beyond the sample | four more seeds on the new database | five draws on release 1.1's database | four more seeds passed, no marker outside the stock rules, about 174 distinct windows of 504 (estimate) | drc-seeds-2 |
