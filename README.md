@@ -10,9 +10,9 @@ Both pictures are the routed database of release 2.0 (the clean clone's final st
 
 ## Status
 
-The block is signed off at both grades. Release 2.0 is commit 0793ac8: `make signoff` from a clean clone, from an empty build folder, gave `SIGNOFF PASS` for `gpmr` (909 ps) and for `gpmr_1200` (833 ps) on the same database, with 29 checks passed each in both modes at SS, TT and FF, and every one of the project's seven own checks passed, the grades check and the view check among them (run release-2.0). The RTL is release 1.2's (frozen at commit 834ab0d), as are the outline, the pins, the macros and their placement, the modes, the port budgets, the cycle figures and both limits files. The flow closes at 833 ps from synthesis on, with release 1.2's scripts and settings: the mapping gave release 1.2's netlist, the placement and the tree stage met at 833 ps, global route's repair took -54.8 ps to met, and the ECO's SLVT swaps and repair left +20.6 ps at SS in sign-off with 10.5% SLVT (runs/grade-2.rst). No RTL change and no pipeline stage was needed. Release 1.2's routed database, timed at 833 ps, is in runs/grade-1.rst.
+The block is signed off at both grades. Release 2.0 is commit 0793ac8: `make signoff` from a clean clone, from an empty build folder, gave `SIGNOFF PASS` for `gpmr` (909 ps) and for `gpmr_1200` (833 ps) on the same database, with 29 checks passed each in both modes at SS, TT and FF, and every one of the project's seven own checks passed, the grades check and the view check among them (run release-2.0). The RTL is release 1.2's (frozen at commit 834ab0d), as are the outline, the pins, the macros and their placement, the modes, the port budgets, the cycle figures and the 1.1 GHz grade's limits; the 1.2 GHz grade's limits file is new and differs only in the core and control periods and the reset bound. The flow closes at 833 ps from synthesis on, with release 1.2's settings and two script changes (the route stage reads its constraints again on wires, and the ECO buffers any input pin that meets logic without a buffer): the mapping gave release 1.2's netlist, the placement and the tree stage met at 833 ps, global route's repair took -54.8 ps to met, and the ECO's SLVT swaps and repair left +20.6 ps at SS in sign-off with 10.5% SLVT (runs/grade-2.rst). No RTL change and no pipeline stage was needed. Release 1.2's routed database, timed at 833 ps, is in runs/grade-1.rst.
 
-The figures below come from run release-2.0 at commit 0793ac8; the working build of commit d0a4a6b (the same build inputs) gave the same sign-off figures (run signoff-11). Later commits add run records and documents, and change no input of the build.
+The figures below come from run release-2.0 at commit 0793ac8; the working build of commit d0a4a6b (the same build inputs) gave the same sign-off figures (run signoff-11). Later commits add run records, documents and analysis scripts, and change no input of the build.
 
 ## Targets and results
 
