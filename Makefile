@@ -86,8 +86,8 @@ $(OUT)/scan/$(DESIGN).odb: $(OUT)/scan/inputs.sha256 $(OUT)/pdn/$(DESIGN).odb
 # placement with scan stitching, then the placed picture
 place: $(OUT)/place/$(DESIGN).odb
 $(OUT)/place/inputs.sha256: FORCE $(OUT)/scan/inputs.sha256
-	$(call inputs_hash,flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/layout_image.py flow/load.tcl flow/settings.tcl \
-	  flow/settings/scan.tcl flow/settings/place.tcl $(SDC) $(OUT)/scan/inputs.sha256)
+	$(call inputs_hash,flow/place.tcl flow/macro_gates.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/layout_image.py flow/load.tcl flow/settings.tcl \
+	  flow/settings/scan.tcl flow/settings/place.tcl flow/settings/macro_gates.tcl $(SDC) $(OUT)/scan/inputs.sha256)
 $(OUT)/place/$(DESIGN).odb: $(OUT)/place/inputs.sha256 $(OUT)/scan/$(DESIGN).odb
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 	$$PYTHON_EXE flow/layout_image.py $(OUT)/place/$(DESIGN).def $(KIT)/lef $(OUT)/place/$(DESIGN).png \

@@ -32,8 +32,9 @@ proc insert_delay {driver count} {
   global delay_buffer
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$driver getLocation] x y
+  set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins "[$driver getName]/A"] \
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins "[$driver getName]/$input"] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clk_balance_buffer -net_name clk_balance
   }
@@ -97,7 +98,7 @@ proc size_to_latest {drivers sizes prepare measure {target latest}} {
     [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}] $target]
 }
 
-# the trunk's buffers whose loads are region drivers and macro buffers
+# the trunk's buffers whose loads are region drivers and macro gates
 proc trunk_leaf_buffers {names} {
   set block [ord::get_db_block]
   set leaves {}
@@ -159,44 +160,46 @@ proc balance_regions {drivers} {
   return $buffers
 }
 
-# Each macro's buffer sized so that the macro's clock leads the mean register arrival by
-# macro_clock_lead at the slow corner; a macro still early at the smallest size gets a line of
-# buffers ahead of its buffer. Returns the number of delay buffers.
-proc macro_pin_of {buffer} {
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+# Each macro's gate sized, among macro_gate_sizes, so that the macro's clock leads the mean
+# register arrival by macro_clock_lead at the slow corner; a macro still early at the slowest
+# size gets a line of buffers ahead of its gate. Returns the number of delay buffers.
+proc macro_pin_of {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       return "[[$iterm getInst] getName]/clk"
     }
   }
-  error "macro buffer [$buffer getName] drives no macro"
+  error "macro gate [$gate getName] drives no macro"
 }
 
-proc macro_lag {buffer pin} {
+proc macro_lag {gate pin} {
   global macro_clock_lead
   set arrival [get_property [get_pins $pin] arrival_max_rise]
   return [expr {$arrival - ($::macro_register_mean - $macro_clock_lead)}]
 }
 
 proc balance_macro_leads {hookups} {
-  global macro_sizes
+  global macro_gate_sizes
   set ::macro_register_mean [register_mean clk]
-  set buffers [lmap hookup $hookups {lindex $hookup 1}]
-  lassign [size_to_latest $buffers $macro_sizes macro_pin_of macro_lag 0.0] before after
+  set gates [lmap hookup $hookups {lindex $hookup 1}]
+  lassign [size_to_latest $gates $macro_gate_sizes macro_pin_of macro_lag 0.0] before after
   set delays 0
-  foreach buffer $buffers {
-    set pin [macro_pin_of $buffer]
+  foreach gate $gates {
+    set pin [macro_pin_of $gate]
     set step 15.0
-    set lag [macro_lag $buffer $pin]
+    set lag [macro_lag $gate $pin]
     while {-$lag > $step / 2 && $delays < 100} {
-      insert_delay $buffer 1
+      insert_delay $gate 1
       set previous $lag
-      set lag [macro_lag $buffer $pin]
+      set lag [macro_lag $gate $pin]
       set step [expr {max(5.0, $lag - $previous)}]
       incr delays
     }
   }
-  set lags [lmap buffer $buffers {macro_lag $buffer [macro_pin_of $buffer]}]
-  puts [format "clock: macro buffers sized, leads from %.1f to %.1f ps off macro_clock_lead, %d delay buffers" \
+  set lags [lmap gate $gates {macro_lag $gate [macro_pin_of $gate]}]
+  set sizes [lmap gate $gates {regsub {_ASAP7_75t} [[$gate getMaster] getName] {}}]
+  puts [format "clock: macro gates sized (%s), leads from %.1f to %.1f ps off macro_clock_lead, %d delay buffers" \
+    [join [lmap size [lsort -unique $sizes] {format "%s x%d" $size [llength [lsearch -all $sizes $size]]}] ", "] \
     [expr {-[tcl::mathfunc::max {*}$lags]}] [expr {-[tcl::mathfunc::min {*}$lags]}] $delays]
   return $delays
 }

@@ -13,15 +13,15 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $out/cts
 
-# macro clock pins off the tree builder
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-    [$inst findITerm clk] disconnect
-  }
+# The macros' clock gates off the tree builder: each drives its macro's clock pin alone, and the
+# trunk reaches it below (flow/settings/macro_gates.tcl).
+set macro_gates {}
+foreach pair [macro_gate_pairs] {
+  set gate [lindex $pair 0]
+  [$gate findITerm CLK] disconnect
+  lappend macro_gates $pair
 }
-puts "cts: [llength $macros] macro clock pins taken off the tree"
+puts "cts: [llength $macro_gates] macro clock gates taken off the tree"
 
 # Every clock gate becomes a leaf of the tree. A gate with more than gate_fanout registers, or
 # with registers spread over more than gate_span, is cloned, and its registers are shared out
@@ -43,7 +43,7 @@ proc share_out {items fanout span} {
 set gate_master [$db findMaster $gate_cell]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![is_macro_gate_name [$inst getName]]} {
     lappend gates $inst
   }
 }
@@ -95,10 +95,7 @@ puts "cts: [llength $gates] clock gates, $clones clones"
 # where they are.
 detailed_placement
 set far_loads 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
+foreach inst $gates {
   lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     lassign [$iterm getAvgXY] found x y
@@ -144,38 +141,29 @@ foreach group [share_out $sinks $region_sinks [expr {$region_span * $dbu}]] {
 }
 puts "cts: [llength $regions] regions on the core clock"
 
-# Macros: each gets a buffer beside its clock pin, which the trunk reaches at the same level as
-# the region drivers. A region driver and a gate (78 ps in run cts-5) stand between that level
-# and the registers, against a buffer and the macro's pin, so the macro leads the registers;
-# the buffer's size sets the lead to macro_clock_lead below.
+# Macros: each macro's clock gate stands beside its clock pin (placed so at placement), and the
+# trunk reaches it at the same level as the region drivers. A region driver and a register gate
+# (78 ps in run cts-5) stand between that level and the registers, against the macro gate and the
+# macro's pin, so the macro leads the registers; the gate's size sets the lead to
+# macro_clock_lead below, and a line of buffers ahead of a gate delays a macro that leads by more.
 set hookups {}
-set index 0
-foreach macro $macros {
-  set pin [$macro findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set box [$macro getBBox]
-  set outside [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -2 * $dbu : $dbu / 2}]
-  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] macro_clock_buffer_$index]
-  $buffer setLocation [expr {$pin_x + $outside}] $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  [$buffer findITerm A] connect $core_net
-  lappend hookups [list $macro $buffer]
-  incr index
+set macro_gate_master [$db findMaster $macro_gate_cell]
+foreach pair $macro_gates {
+  lassign $pair gate macro
+  $gate swapMaster $macro_gate_master
+  [$gate findITerm CLK] connect $core_net
+  lappend hookups [list $macro $gate]
 }
 
 # scan chains by clock leaf
 source flow/scan_restitch.tcl
 
-# The core clock's trunk from the pin to the region drivers and macro buffers
+# The core clock's trunk from the pin to the region drivers and macro gates
 # (flow/clock_trunk.tcl). The control clock runs beside it to its sinks, and the tree builder
 # builds the control tree from there.
 source flow/clock_trunk.tcl
 set trunk_sinks [concat [lmap region $regions {[lindex $region 0] findITerm A}] \
-  [lmap hookup $hookups {[lindex $hookup 1] findITerm A}]]
+  [lmap hookup $hookups {[lindex $hookup 1] findITerm CLK}]]
 set trunk [build_trunk clk $trunk_sinks]
 set control_net [mirror_trunk ctl_clk $trunk]
 repair_clock_inverters
@@ -195,7 +183,7 @@ set branches [lmap region $regions {lindex $region 0}]
 set balance_buffers [balance_regions $branches]
 report_register_arrivals "after balancing the regions"
 
-# macro leads by the size of each macro's buffer
+# macro leads by the size of each macro's gate
 balance_macro_leads $hookups
 detailed_placement
 estimate_parasitics -placement

@@ -48,7 +48,7 @@ proc swappable {inst} {
   # eco-8 sped the trunk unevenly and widened the spread at the registers from 46.5 to 66.1 ps.
   # Cells that drive a clock net stay as the tree stage balanced them.
   set db_inst [sta::sta_to_db_inst $inst]
-  if {[regexp {^(clk_|ctl_clk_|clkbuf_|macro_clock_buffer_)} [$db_inst getName]]} {
+  if {[regexp {^(clk_|ctl_clk_|clkbuf_)} [$db_inst getName]]} {
     return 0
   }
   foreach iterm [$db_inst getITerms] {

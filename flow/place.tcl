@@ -1,7 +1,9 @@
 source flow/settings.tcl
 source flow/settings/scan.tcl
 source flow/settings/place.tcl
+source flow/settings/macro_gates.tcl
 source flow/load.tcl
+source flow/macro_gates.tcl
 read_stage $out/scan/$design.odb
 set_parasitics
 set block [ord::get_db_block]
@@ -16,6 +18,32 @@ foreach tie [list $tie_low $tie_high] {
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Each macro's clock gate goes beside its macro's clock pin, at the size that the tree starts from.
+# The clock gates are barred from repair by dont_use and skipped by the ECO's swaps, so no repair
+# resizes it; an odb dont_touch would stop the scan enable tree from reaching its test enable. The clocks are ideal until the tree, so the gates' clock pins get the
+# latency that the tree gives them, the macros' lead and the gate's delay ahead of the registers,
+# and the macros' clock pins the lead: each enable cone is judged on its real capture edge.
+set dbu [$block getDbUnitsPerMicron]
+set macro_gate_master [[ord::get_db] findMaster $macro_gate_cell]
+set macro_gates 0
+foreach pair [macro_gate_pairs] {
+  lassign $pair gate macro
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
+  set box [$macro getBBox]
+  $gate swapMaster $macro_gate_master
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {$pin_x - [$macro_gate_master getWidth] - $dbu / 2}]
+  } else {
+    set x [expr {$pin_x + $dbu / 2}]
+  }
+  $gate setLocation $x [expr {$pin_y - [$macro_gate_master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  set_clock_latency [expr {-($macro_clock_lead + $macro_gate_delay)}] [get_pins "[$gate getName]/CLK"]
+  set_clock_latency [expr {-$macro_clock_lead}] [get_pins "[$macro getName]/clk"]
+  incr macro_gates
+}
+puts "place: $macro_gates macro clock gates beside their macros' clock pins"
 
 # chains by location, then the electrical rules and setup at the slow corner
 source flow/scan_stitch.tcl
@@ -43,6 +71,18 @@ report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -form
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/place/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/place/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/place/electrical.rpt
+
+# the macro gates' enable cones by role, the window banks first: setup and hold
+set channel [open $out/place/macro_enables.rpt w]
+puts $channel [format "%-18s %5s %10s %10s" role gates "setup ps" "hold ps"]
+foreach {role pins} [macro_enable_groups] {
+  set setup [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+  set hold [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
+  puts $channel [format "%-18s %5d %10.1f %10.1f" $role [llength $pins] $setup $hold]
+}
+close $channel
+report_checks -path_delay max -to [concat {*}[dict values [macro_enable_groups]]] -group_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $out/place/macro_enable_paths.rpt
 report_design_area > $out/place/area.rpt
 
 # utilization of the L core: cells, taps and macros over the core polygon

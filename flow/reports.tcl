@@ -1,3 +1,4 @@
+source flow/macro_gates.tcl
 # Reports shared by the clock tree, routing and ECO stages. Slack and arrival figures are in ps.
 # With the slow and fast corners loaded, a late arrival is the slow corner's and an early one
 # the fast corner's.

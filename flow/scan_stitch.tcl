@@ -28,6 +28,30 @@ proc clock_root {iterm} {
   error "scan: no clock port behind [[$iterm getInst] getName]"
 }
 
+# The scan input reaches its chain through a buffer beside its pin, as buffer_ports gives every
+# other input: the scan inputs have no load until this stitch, so buffer_ports passed them over,
+# and in run grade-2 one chain's first flop sat on its port's net unbuffered. Returns the net
+# that the chain starts from.
+proc scan_in_buffer {bterm chain} {
+  global db block scan_in_buffer_cell
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  if {[llength $loads]} {
+    error "scan: [$bterm getName] already has [llength $loads] loads"
+  }
+  set box [$bterm getBBox]
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_in_buffer_cell] "scan_in_buffer_$chain"]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
 # flops in the order of a serpentine over horizontal bands, the control clock's flops first,
 # so that only one chain passes between the two clock trees
 set flops {}
@@ -55,7 +79,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set source_net [$scan_in getNet]
+  set source_net [scan_in_buffer $scan_in $chain]
   set source_root ""
   set source_clock NULL
   set names {}
@@ -129,6 +153,11 @@ puts "scan: $count flops in $scan_chains chains, $lockups lockup latches"
 set traced 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match scan_in_buffer_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
   set length 0
   while {1} {
     set next ""

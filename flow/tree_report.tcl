@@ -38,6 +38,9 @@ foreach clock {clk ctl_clk} {
       }
       if {[$master isBlock]} {
         dict lappend stage_pins "$clock macro clock pins" $pin
+      } elseif {[string match ICG* [$master getName]] && [is_macro_gate_name $name]} {
+        dict lappend stage_pins "$clock macro gate inputs" $pin
+        lappend front [list [[$inst findITerm GCLK] getNet] $region $gate [expr {$levels + 1}] $name]
       } elseif {[string match ICG* [$master getName]]} {
         dict lappend stage_pins "$clock gate inputs" $pin
         dict lappend stage_pins "$clock gate outputs" $name/GCLK
@@ -64,9 +67,6 @@ foreach clock {clk ctl_clk} {
           dict lappend stage_pins "$clock region driver outputs" $name/Y
           set region $name
         }
-        if {[string match macro_clock_buffer_* $name]} {
-          dict lappend stage_pins "$clock macro buffer inputs" $pin
-        }
         lappend front [list [[$inst findITerm Y] getNet] $region $gate [expr {$levels + 1}] $name]
       } else {
         dict set sinks $name [list $clock $region $gate $pin]
@@ -84,7 +84,7 @@ foreach clock {clk ctl_clk} {
   foreach stage {port {root buffer input} {root buffer output} {trunk centre output} {trunk level 1 outputs}
       {trunk level 2 outputs} {trunk level 3 outputs} {region line inputs} {region driver outputs}
       {gate inputs} {gate outputs} {gate delay} {registers behind gates} {registers on the tree}
-      {macro buffer inputs} {macro clock pins}} {
+      {macro gate inputs} {macro clock pins}} {
     set late {}
     set early {}
     if {$stage eq "gate delay"} {

@@ -17,6 +17,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc stage_of {name master region gate} {
+  if {[string match ICG* $master] && [is_macro_gate_name $name]} {
+    return "macro gate"
+  }
   if {[string match ICG* $master]} {
     return gate
   }
@@ -25,9 +28,6 @@ proc stage_of {name master region gate} {
   }
   if {[string match clk_balance_buffer* $name] || [string match *_delay_buffer* $name]} {
     return "balance line"
-  }
-  if {[string match macro_clock_buffer_* $name]} {
-    return "macro buffer"
   }
   if {$name in {clk_trunk_root ctl_clk_trunk_0} || ([string match clkbuf_0_* $name] && $region eq "")} {
     return "root buffer"
@@ -116,7 +116,9 @@ foreach clock {clk ctl_clk} {
     if {$stage eq "region driver"} {
       set region $name
     }
-    if {$stage eq "gate"} {
+    if {$stage eq "macro gate"} {
+      set output [$inst findITerm GCLK]
+    } elseif {$stage eq "gate"} {
       set gate $name
       set output [$inst findITerm GCLK]
     } else {
@@ -155,7 +157,7 @@ puts $channel [format "%-8s %-22s %5s %7s %7s %7s %7s %7s %7s %7s  %s" clock sta
   "far um" "hpwl um" "cell ps" "wire ps" "stage" "ps/um" "cells"]
 foreach clock {clk ctl_clk} {
   foreach stage {{port wire} {balance line} {root buffer} {builder above regions} trunk {region driver} {region tree}
-      {macro buffer} gate {below gate}} {
+      {macro gate} gate {below gate}} {
     set picked {}
     foreach row $rows {
       if {[lindex $row 0] eq $clock && [lindex $row 1] eq $stage} {

@@ -77,7 +77,7 @@ output_registers = {
 }
 register_units = {signal: unit for unit, signals in output_registers.items() for signal in signals.split()}
 
-clock_name = re.compile(r"(clk_|ctl_clk_|clkbuf_|clkload|macro_clock_buffer_|scan_)")
+clock_name = re.compile(r"(clk_|ctl_clk_|clkbuf_|clkload|scan_)")
 gate_name = re.compile(r"(.*\.)?u_icg(_clone\d+)?$")
 repair_name = re.compile(r"(hold|place|wire|load_slew|rebuffer|split|input|output|max_length|max_cap|fanout)\d+$")
 anonymous_name = re.compile(r"_\d+_+$")

@@ -2,7 +2,7 @@
 
 .PHONY: cts route eco final views
 
-BACKEND_TCL := flow/load.tcl flow/settings.tcl flow/settings/tree.tcl flow/reports.tcl flow/clock.tcl
+BACKEND_TCL := flow/load.tcl flow/settings.tcl flow/settings/tree.tcl flow/settings/macro_gates.tcl flow/macro_gates.tcl flow/reports.tcl flow/clock.tcl
 
 # clock tree, with repair at both corners
 cts: $(OUT)/cts/$(DESIGN).odb

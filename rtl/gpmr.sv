@@ -710,12 +710,13 @@ module gpmr
     assign addr = reading ? window_read_address[b] : window_write_address[b];
 
     sram_128x64 u_sram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (window_write_data[b]),
-      .rdata (window_read_data[b])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ce),
+      .we          (we),
+      .addr        (addr),
+      .wdata       (window_write_data[b]),
+      .rdata       (window_read_data[b])
     );
   end
 
@@ -732,12 +733,13 @@ module gpmr
     assign addr = reading ? template_read_address : template_write_address;
 
     sram_128x64 u_sram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (template_write_data),
-      .rdata (template_read_data[p])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ce),
+      .we          (we),
+      .addr        (addr),
+      .wdata       (template_write_data),
+      .rdata       (template_read_data[p])
     );
   end
 
@@ -754,33 +756,36 @@ module gpmr
     assign addr = reading ? edge_cost_read_address[i] : edge_cost_write_address;
 
     sram_64x256 u_sram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (edge_cost_write_data),
-      .rdata (edge_cost_read_data[i])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ce),
+      .we          (we),
+      .addr        (addr),
+      .wdata       (edge_cost_write_data),
+      .rdata       (edge_cost_read_data[i])
     );
   end
 
   // result store, the selector has priority
   sram_128x64 u_result_store (
-    .clk   (clk),
-    .ce    (result_store_busy | result_write_enable),
-    .we    (~result_store_busy),
-    .addr  (result_store_busy ? result_read_address : result_write_address),
-    .wdata (result_write_data),
-    .rdata (result_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (result_store_busy | result_write_enable),
+    .we          (~result_store_busy),
+    .addr        (result_store_busy ? result_read_address : result_write_address),
+    .wdata       (result_write_data),
+    .rdata       (result_read_data)
   );
 
   // candidate store, the selector has priority
   sram_32x46 u_candidate_store (
-    .clk   (clk),
-    .ce    (cand_store_busy | cand_write_enable),
-    .we    (~cand_store_busy),
-    .addr  (cand_store_busy ? cand_read_address : cand_write_address),
-    .wdata (cand_write_data),
-    .rdata (cand_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (cand_store_busy | cand_write_enable),
+    .we          (~cand_store_busy),
+    .addr        (cand_store_busy ? cand_read_address : cand_write_address),
+    .wdata       (cand_write_data),
+    .rdata       (cand_read_data)
   );
 
 endmodule

@@ -403,8 +403,23 @@ module window_read
   logic       step_buffer;
   logic [3:0] step_phase_along;
   logic [3:0] step_phase_across;
+  logic [7:0] step_banks;
   cost_tag_t  step_tag;
   logic       step_clk;
+
+  // Banks that a read samples: the samples s to s + LANES of a line start at shift s of word w, so
+  // they take words w to w + (s + LANES) / 8 of lines r and r + 1, whose banks follow from the
+  // window-bank mapping. Decoded from the walk, so that each bank's enable and its macro's clock
+  // gate see a register.
+  function automatic logic [7:0] read_banks(logic [6:0] position, logic [1:0] line);
+    logic [2:0] words;
+    read_banks = '0;
+    words = 3'((5'(position[2:0]) + 5'(LANES)) >> 3) + 3'd1;
+    for (int l = 0; l < 2; l++)
+      for (int j = 0; j < WINDOW_WORDS; j++)
+        if (3'(j) < words)
+          read_banks[window_bank(position[6:3] + 4'(j), 3'(line) + 3'(l))] = 1'b1;
+  endfunction
 
   clock_gate u_gate_step (
     .clk         (clk),
@@ -432,6 +447,7 @@ module window_read
     step_half <= job_unit[walk_half][0];
     step_word <= walk_position[6:3];
     step_bank <= window_bank(walk_position[6:3], {1'b0, walk_line});
+    step_banks <= read_banks(walk_position, walk_line);
     step_shift <= walk_position[2:0];
     step_buffer <= walk_half;
     step_phase_along <= walk_edge ? unit_info[walk_unit].phase_y[walk_candidate] : unit_info[walk_unit].phase_x[walk_candidate];
@@ -445,22 +461,21 @@ module window_read
   assign template_released = release_step;
   assign template_released_page = step_half;
 
-  // bank requests: six consecutive banks hold words w to w + 2 of lines r and r + 1
+  // bank addresses: consecutive banks hold words w to w + WINDOW_WORDS - 1 of lines r and r + 1;
+  // a bank is enabled only when the read samples its word
   for (genvar b = 0; b < 8; b++) begin : g_request
     logic [2:0] offset;
-    logic       near;
     logic       far;
     logic [3:0] word;
     logic [2:0] line;
 
     assign offset = 3'(3'(b) - step_bank);
-    assign near = offset < 3'(WINDOW_WORDS);
     assign far = (offset >= 3'd3) & (offset < 3'(3 + WINDOW_WORDS));
     assign word = step_word + 4'(far ? offset - 3'd3 : offset);
     assign line = {1'b0, step_tag.line} + 3'(far);
 
     for (genvar h = 0; h < 2; h++) begin : g_half
-      assign window_read_enable[8 * h + b] = step_read & (step_half == h) & (near | far);
+      assign window_read_enable[8 * h + b] = step_read & (step_half == h) & step_banks[b];
       assign window_read_address[8 * h + b] = {step_tag.candidate, step_tag.edge_left, window_slot(word, line)};
     end
   end
@@ -584,6 +599,22 @@ module window_read
       ring_line[i] = data[{half, position[5:3]}][8 * position[2:0] +: 8];
     end
   endfunction
+
+  // The enabled banks are those of the words that a read's samples lie in, found here from the
+  // alignment on the ring apart from the decode: a read enables no other bank, and none at all
+  // without a read.
+  function automatic logic [7:0] sampled_banks(logic [3:0] word, logic [2:0] shift, logic [1:0] line);
+    logic [5:0] position;
+    sampled_banks = '0;
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i <= LANES; i++) begin
+        position = 6'({word, shift}) + 6'(24 * (int'(line) + l)) + 6'(i);
+        sampled_banks[position[5:3]] = 1'b1;
+      end
+  endfunction
+
+  assert property (@(posedge clk) disable iff (!rst_sync_n)
+    window_read_enable == (step_read ? 16'(sampled_banks(step_word, step_shift, step_tag.line)) << (8 * step_half) : 16'd0));
 
   assert property (@(posedge clk) disable iff (!rst_sync_n)
     step_valid & step_read |=> select_read && select_half == $past(step_half)

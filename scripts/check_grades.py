@@ -3,7 +3,8 @@
 
 One database serves both grades, so the two sign-off configurations and design descriptions may
 differ only in the grade: the limits file each includes, the core and control periods of the
-design description, and the CORE_PERIOD_PS of each mode. This reads the files and fails on any
+design description, the CORE_PERIOD_PS of each mode, and the 1.2 GHz grade's goal on power_mw
+(at most 100 mW at its period). This reads the files and fails on any
 other difference, or where a configuration's period is not its limits' period.
 
 usage: check_grades.py [--root DIR]
@@ -53,9 +54,13 @@ for level, path in GRADES.items():
 
 # everything but the grade is shared
 base, fast = configs["gpmr"], configs["gpmr_1200"]
-shared_keys = sorted((set(base) | set(fast)) - {"include", "design", "mode"})
+shared_keys = sorted((set(base) | set(fast)) - {"include", "design", "mode", "goal"})
 judge("configurations/shared", all(base.get(key) == fast.get(key) for key in shared_keys),
       f"keys outside the grade alike: {', '.join(shared_keys) or 'none'}")
+# the power target is the 1.2 GHz grade's alone, judged at its period
+POWER_GOAL = [{"figure": "power_mw", "max": 100}]
+judge("configurations/goals", base.get("goal") is None and fast.get("goal") == POWER_GOAL,
+      f"gpmr has {base.get('goal')}, gpmr_1200 has {fast.get('goal')}; the 1.2 GHz grade alone carries {POWER_GOAL}")
 others = [name for name in base.get("include", []) if not name.endswith(".limits.toml")]
 judge("configurations/block", others == [name for name in fast.get("include", []) if not name.endswith(".limits.toml")],
       f"both include {others}")

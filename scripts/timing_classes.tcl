@@ -3,7 +3,8 @@
 # Every setup endpoint is read, once, by its worst path. Each is put in a clock
 # group (launch and capture clock, ports by interface, resets) and, inside the core clock, in a
 # class by its endpoint register, or by its startpoint where the endpoint is a macro pin or a top
-# level boundary register that names no unit. For each group and class it writes the endpoints
+# level boundary register that names no unit. The enables of the macros' clock gates are classes
+# of their own, by the macros they clock, listed first. For each group and class it writes the endpoints
 # below the bound, their total negative slack and the worst path with its cell stages and its
 # wire (the Manhattan length from each driver to the next pin on the path), and what that path
 # would read with every one of its cells in SLVT: the cells are swapped to their SLVT twins, the
@@ -124,6 +125,24 @@ proc interface {name} {
   return $name
 }
 
+# the macros' clock gates, by the macros they clock: the window banks' enable cone first
+set enable_roles {
+  {window banks}     {^g_window_bank}
+  {template stores}  {^g_template_store}
+  {edge-cost stores} {^g_edge_cost}
+  {result store}     {^u_result_store}
+  {candidate store}  {^u_candidate_store}
+}
+
+proc enable_class {instance} {
+  global enable_roles
+  if {![regexp {(u_sram|_store)\.u_gate\.u_icg$} $instance]} {
+    return ""
+  }
+  set role [match_first $instance $enable_roles]
+  return [expr {$role eq "" ? "" : "enable $role"}]
+}
+
 proc classify {path_end} {
   global classes macro_roles
   set start [get_property $path_end startpoint]
@@ -149,6 +168,10 @@ proc classify {path_end} {
   }
   if {$end_name ne "clk"} {
     return [list $end_name ""]
+  }
+  set class [enable_class [pin_instance $end]]
+  if {$class ne ""} {
+    return [list "clk $class" ""]
   }
   set class [match_first [pin_instance $end] $classes]
   if {$class eq "" || [is_macro_pin $end]} {
@@ -250,7 +273,10 @@ foreach path_end $path_ends {
 # Every group's figures and its worst path's shape are read first, since a cell swap invalidates
 # the timer's paths; the SLVT reading then finds each endpoint's path again.
 set rows {}
-foreach group [lsort [dict keys $groups]] {
+set enables [lmap {role pattern} $enable_roles {string cat "clk enable " $role}]
+set order [concat [lmap group $enables {expr {[dict exists $groups $group] ? $group : [continue]}}] \
+  [lsort [lmap group [dict keys $groups] {expr {$group in $enables ? [continue] : $group}}]]]
+foreach group $order {
   set entry [dict get $groups $group]
   set path_end [dict get $entry worst]
   lassign [path_shape $path_end] cells wire

@@ -12,3 +12,8 @@ vars = { CORE_PERIOD_PS = "833" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "833" }
+
+# release 3.0's power target at this grade: TT, on the testbench's workload at 833 ps
+[[goal]]
+figure = "power_mw"
+max = 100

@@ -14,19 +14,13 @@ set region_sinks 24
 set region_span 60
 set region_driver BUFx16f_ASAP7_75t_L
 
-# sizes that balance the trunk's last level, the region drivers and the macro buffers
+# sizes that balance the trunk's last level and the region drivers
 set trunk_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set region_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set macro_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # delay lines: control tree and branch balancing
 set delay_buffer BUFx4_ASAP7_75t_L
-
-# macros: clock lead on the mean register arrival at the slow corner
-set macro_clock_lead 40
-set macro_clock_buffer BUFx6f_ASAP7_75t_L
 
 # repair, both corners
 set setup_margin 10

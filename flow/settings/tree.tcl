@@ -8,3 +8,7 @@ set clock_wire_layer M6
 # sizes that trim the control tree's line, in the tree stage and in the ECO
 set control_trim_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+
+# the macros' clock lead and clock gates, which placement reads too
+source flow/settings/macro_gates.tcl
