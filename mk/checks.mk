@@ -43,12 +43,13 @@ check-bad-inputs:
 	rm -rf $(BAD_INPUTS)
 	mkdir -p $(BAD_INPUTS)/scan-swapped $(BAD_INPUTS)/scan-reordered $(BAD_INPUTS)/xcheck $(BAD_INPUTS)/withdrawn \
 	  $(BAD_INPUTS)/slvt $(BAD_INPUTS)/floorplan $(BAD_INPUTS)/prefix-accum $(BAD_INPUTS)/views-nominal \
-	  $(BAD_INPUTS)/views-corner $(BAD_INPUTS)/grades/signoff
+	  $(BAD_INPUTS)/views-corner $(BAD_INPUTS)/grades/signoff $(BAD_INPUTS)/window-read
 
 # bad inputs
 	$(PYTHON) tests/bad_inputs/scan_chains.py $(SCAN_CHAINS) $(BAD_INPUTS)/scan-swapped/scan_chains.txt swapped
 	$(PYTHON) tests/bad_inputs/scan_chains.py $(SCAN_CHAINS) $(BAD_INPUTS)/scan-reordered/scan_chains.txt reordered
 	tests/bad_inputs/unknown_ready.sh $(XCHECK_NETLIST) $(BAD_INPUTS)/xcheck/$(DESIGN).v
+	tests/bad_inputs/macro_gate_test_enable.sh $(SCAN_NETLIST) $(BAD_INPUTS)/macro-gate/$(DESIGN).v
 	sed -E '0,/^( +)fakeram7_128x64 /s//\1fakeram_256x64 /' $(XCHECK_NETLIST) > $(BAD_INPUTS)/withdrawn/$(DESIGN).v
 	grep -m 1 -E '^ +fakeram_256x64 ' $(BAD_INPUTS)/withdrawn/$(DESIGN).v
 	BAD_ODB=$(BAD_INPUTS)/slvt/$(DESIGN).odb $(OPENROAD) -db $(PLACED_ODB) tests/bad_inputs/slvt_swap.tcl \
@@ -56,6 +57,8 @@ check-bad-inputs:
 	BAD_ODB=$(BAD_INPUTS)/floorplan/$(DESIGN).odb $(OPENROAD) -db $(PLACED_ODB) tests/bad_inputs/turn_macro.tcl \
 	  | grep -E '^(turn_macro|Error|\[ERROR)'
 	cp -r rtl $(BAD_INPUTS)/prefix-accum/
+	git ls-files -- rtl tests models signoff design.json design_1200.json | tar -cf - -T - | tar -xf - -C $(BAD_INPUTS)/window-read
+	patch -d $(BAD_INPUTS)/window-read -p1 < tests/faults/window_read_all_words.patch
 	patch -d $(BAD_INPUTS)/prefix-accum -p1 < tests/bad_inputs/prefix_accum_missing_slot.patch
 	cp $(OUT)/views/$(DESIGN)_SS_nominal.lib $(BAD_INPUTS)/views-nominal/$(DESIGN)_SS.lib
 	cp $(OUT)/views/$(DESIGN)_FF.lib $(BAD_INPUTS)/views-corner/$(DESIGN)_SS.lib
@@ -70,6 +73,9 @@ check-bad-inputs:
 	  --chains $(BAD_INPUTS)/scan-swapped/scan_chains.txt --out $(BAD_INPUTS)/scan-swapped/sim,^scan chain [01]: .* FAIL$$)
 	$(call expect_failure,scan-reordered,$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) \
 	  --chains $(BAD_INPUTS)/scan-reordered/scan_chains.txt --out $(BAD_INPUTS)/scan-reordered/sim,^scan chain 4: .* FAIL$$)
+	$(call expect_failure,macro-gate,$(PYTHON) scripts/scan_shift_sim.py --netlist $(BAD_INPUTS)/macro-gate/$(DESIGN).v \
+	  --chains $(SCAN_CHAINS) --out $(BAD_INPUTS)/macro-gate/sim,\
+	  ^scan shift: macro clock g_window_bank\[3\]\.u_sram\.u_macro: [0-9]+ of [0-9]+ shift cycles clocked: FAIL$$)
 	$(call expect_failure,xcheck,scripts/xcheck_sim.sh $(BAD_INPUTS)/xcheck/$(DESIGN).v $(BAD_INPUTS)/xcheck/sim,\
 	  ^xcheck: cand_ready: .* unknown: FAIL$$)
 	$(call expect_failure,withdrawn,scripts/check_withdrawn_macro.sh $(BAD_INPUTS)/withdrawn,^withdrawn macro: FAIL)
@@ -88,13 +94,17 @@ check-bad-inputs:
 	  --liberty $(BAD_INPUTS)/views-corner --out $(BAD_INPUTS)/views-corner/check,\
 	  ^view check: SS [a-z]+ input setup: views \+[0-9.]+ ps against flat$$)
 
+	$(call expect_failure,window-read,(cd $(BAD_INPUTS)/window-read && signoff run signoff/gpmr.toml -j $(THREADS) \
+	  --only bench --out $(abspath $(BAD_INPUTS))/window-read/signoff),\
+	  window_read.sv:[0-9]+: Assertion failed in gpmr_tb.dut.u_window_read)
+
 	$(call expect_failure,grades,$(PYTHON) scripts/check_grades.py --root $(BAD_INPUTS)/grades,\
 	  ^grades: FAIL gpmr_1200/func/CORE_PERIOD_PS: 909 ps)
 
 	@caught=$$(grep -c '^CAUGHT' $(BAD_INPUTS)/steps || true); \
 	missed=$$(grep -c '^MISSED' $(BAD_INPUTS)/steps || true); \
-	if [[ $$missed -ne 0 || $$caught -ne 10 ]]; then \
-	  echo "check-bad-inputs: FAIL, $$caught of 10 bad inputs rejected"; \
+	if [[ $$missed -ne 0 || $$caught -ne 12 ]]; then \
+	  echo "check-bad-inputs: FAIL, $$caught of 12 bad inputs rejected"; \
 	  exit 1; \
 	fi; \
 	echo "check-bad-inputs: PASS, every check rejected its bad input"

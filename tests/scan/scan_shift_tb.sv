@@ -73,6 +73,26 @@ module scan_shift_tb;
   int                 first_state_edge [CHAINS];
   int                 first_state_position [CHAINS];
 
+  // rising edges and unknowns at each macro clock pin within the current shift cycle
+  localparam int MACRO_SLOTS = MACROS > 0 ? MACROS : 1;
+
+  int macro_rises [MACRO_SLOTS];
+  bit macro_unknown [MACRO_SLOTS];
+  int macro_clocked [MACRO_SLOTS];
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro_clock
+    logic previous = 1'b0;
+
+    // only a 0 to 1 change counts, because a pulse through an unknown enable is no clock
+    always @(macro_clock[macro]) begin
+      if ($isunknown(macro_clock[macro]))
+        macro_unknown[macro] = 1'b1;
+      else if (macro_clock[macro] && previous === 1'b0)
+        macro_rises[macro]++;
+      previous = macro_clock[macro];
+    end
+  end
+
   function automatic int lowest_set(logic [LONGEST-1:0] bits);
     for (int position = 0; position < LONGEST; position++)
       if (bits[position] !== 1'b0)
@@ -87,6 +107,8 @@ module scan_shift_tb;
     logic [LONGEST-1:0] inversion;
     logic               expected_out;
     int                 length;
+    int                 cycles;
+    int                 macros_clocked;
     int                 passed;
     int                 failed;
     string              polarity;
@@ -107,8 +129,18 @@ module scan_shift_tb;
       scan_in[chain] = lfsr[chain][0];
     end
 
-    for (int edge_count = 1; edge_count <= LONGEST + TAIL; edge_count++) begin
+    cycles = LONGEST + TAIL;
+    for (int edge_count = 1; edge_count <= cycles; edge_count++) begin
       @(negedge tester_clock);
+
+      // one pulse at every macro clock pin per shift cycle
+      for (int macro = 0; macro < MACROS; macro++) begin
+        if (macro_rises[macro] == 1 && !macro_unknown[macro])
+          macro_clocked[macro]++;
+        macro_rises[macro] = 0;
+        macro_unknown[macro] = 1'b0;
+      end
+
       for (int chain = 0; chain < CHAINS; chain++) begin
         length = chain_length(chain);
         inversion = chain_inversion(chain);
@@ -170,6 +202,22 @@ module scan_shift_tb;
       else
         failed++;
     end
+
+    macros_clocked = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (macro_clocked[macro] == cycles)
+        macros_clocked++;
+      else
+        $display("scan shift: macro clock %0s: %0d of %0d shift cycles clocked: FAIL", macro_name(macro),
+                 macro_clocked[macro], cycles);
+    end
+    verdict = macros_clocked == MACROS && MACROS >= MACROS_EXPECTED && MACROS > 0;
+    $display("scan shift: macro clocks: %0d of %0d macros clocked once on each of %0d shift cycles: %0s",
+             macros_clocked, MACROS_EXPECTED, cycles, verdict ? "PASS" : "FAIL");
+    if (verdict)
+      passed++;
+    else
+      failed++;
     $display("scan shift: %0d passed, %0d failed", passed, failed);
     $finish;
   end
