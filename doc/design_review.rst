@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by reading alone, before the RTL was written. Each finding below gives the failing case, its severity, the change made to the plan or the reason for none, and the test or run that covers it. Findings R1 to R14 come from the first review and S1 to S4 from the second. Findings F1 to F5 come from a review of the floorplan that moved the rank pipeline into one channel between the edge-cost columns, made after the RTL freeze by reading the requirements, the specification and the floorplan script and by measuring the placed database of run fp-south. Findings G1 to G4 come from a review of the plan for the 1.2 GHz grade, made by reading the requirements, that plan and release 1.2's sign-off figures.
+The plan was reviewed twice against the requirements, each time by reading alone, before the RTL was written. Each finding below gives the failing case, its severity, the change made to the plan or the reason for none, and the test or run that covers it. Findings R1 to R14 come from the first review and S1 to S4 from the second. Findings F1 to F5 come from a review of the floorplan that moved the rank pipeline into one channel between the edge-cost columns, made after the RTL freeze by reading the requirements, the specification and the floorplan script and by measuring the placed database of run fp-south. Findings G1 to G4 come from a review of the plan for the 1.2 GHz grade, made by reading the requirements, that plan and release 1.2's sign-off figures. Findings P1 to P5 come from a review of the plan for release 3.0's SRAM clock gating, an RTL change after the freeze, made by reading the requirements, that plan and the kit's Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,36 @@ The plan was reviewed twice against the requirements, each time by reading alone
      - low
      - Both rows are in the grade's budget table, and the population to work on is every endpoint below +10 ps when release 1.2's routed database is timed at 833 ps, by clock group and class.
      - grade-1: release 1.2's routed database timed at 833 ps by clock group and class, at SS, TT and FF in both modes
+   * - P1
+     - The gate's enable budget was understated and judged before the gate's timing exists. The plan allowed 20 to 40 ps for the gate and left the cone about 711 ps at 833 ps. Into a 25 fF macro clock pin at SS, ICGx4 and ICGx5 take 44 to 52 ps and need 40 to 44 ps of enable setup, the DC variants need 70 to 87 ps of setup and an RVT gate takes 88 to 110 ps, so the cone has about 670 ps. With ideal clocks at placement, a window-bank enable cone at +30 ps there ends at about -40 to -60 ps after the tree, too late to fall back on registering the enables a cycle early.
+     - high
+     - The gate is ICGx4 or ICGx5, LVT or SLVT, named in ``flow/settings/macro_gates.tcl``. The tree stage picks among those four sizes, and no later repair or swap touches the gate. Placement puts each gate beside its macro's clock pin and gives the gate's clock pin a latency of minus the macro lead and the gate delay (-88 ps), so each cone is timed on its real capture edge.
+     - the enable cones as classes of their own in the placed and routed timing records (``build/flow/place/macro_enables.rpt``, ``make timing-classes``)
+   * - P2
+     - A window read enabled more banks than its samples use, and the planned check could not see it. Release 2.0's decode enabled both words of each line, four banks at six lanes, whatever the shift, while a read whose shift s mod 8 is 0 or 1 lies in one word of each line. The 16-to-1 select hides the extra banks, and a check that every macro edge comes with ``ce`` holds for any decode, because the gate's enable and ``ce_in`` are one net.
+     - medium
+     - The specification defines each macro's access cycles. A read enables only the banks of the words that its samples lie in, two or four at six lanes, decoded into ``step_banks``. An assertion in ``window_read`` compares ``window_read_enable`` with the banks of the sampled words, computed on the sample ring apart from the decode.
+     - that assertion in every bench run, seen to fail on ``tests/faults/window_read_all_words.patch`` (the old decode) in ``make check-bad-inputs``; the window banks' duty in the power record
+   * - P3
+     - A core reset in mid-traffic still clocks macros. With ``rst_n`` falling 300 ps after edge N, the enables decoded at edge N are held in the gates' latches and banks take edge N + 1, and the registers that form ``ce`` reset only when the delayed reset reaches them, so a statement that no macro is clocked in reset fails the mid-traffic reset test. A reset term in the enable would put an untimed edge on the ICG enable and can cut a pulse short.
+     - medium
+     - The enables take no reset term. The specification states the edges after ``rst_n`` falls on which a macro can still be clocked (1 to 3), while no port accepts a transfer, and that no macro is clocked from then on until the first access after the release.
+     - the bench's mid-traffic reset runs (core_reset, framing) checked against that statement
+   * - P4
+     - Small units raise the duty of the rank side. In sustained 8 x 8 traffic a unit takes 160 cycles, and the result store and each ranked edge-cost store take up to 65 accesses a unit (41%), so the gated clocks draw about as much at 8 x 8 as at 64 x 64, not less as the plan had it.
+     - medium
+     - The plan gives each macro kind's duty at 64 x 64 and at 8 x 8. The power record gives the duty of every macro kind from the sign-off activity together with the workload's unit mix, so that the saving is judged on the workload that the locked bench carries.
+     - the power record's duty table and unit mix: run power-1 before the change, release 3.0's sign-off after
+   * - P5
+     - The gates' test enable had no test. The bench holds ``scan_en`` at 0, the macros are outside the chains, and sign-off's mutant analysis sets aside a mutant that shows only when a test pin rises, so a macro gate with its test enable tied to 0 passes every check.
+     - medium
+     - The scan shift simulation checks a clock pulse at every macro's clock pin on every shift cycle.
+     - that check, seen to fail on a netlist with one gate's test enable tied low, in ``make check-bad-inputs``
+
+The tests of P1 to P5 have run as follows on the release 3.0 RTL (commit cfff1eb) and flow:
+
+* P1: the first placement with the gates wrote ``macro_enables.rpt``, with the gates' clock pins at -88 ps. Its worst enable setup is +158.4 ps (the candidate store), and +273.7 ps for the 16 window-bank gates, at 833 ps with ideal clocks. The routed record and ``make timing-classes`` with the enable classes have not run.
+* P2: the ten bench runs of ``design.json`` passed with the assertion on a Verilator build of the bench, and the same build with ``tests/faults/window_read_all_words.patch`` applied stopped on the assertion in the workload run. ``make check-bad-inputs`` with the new step has not run. Run power-1 gives release 2.0's window-bank duty on the workload (0.284) and, by arithmetic, 0.257 with the new decode, an estimate. The measured duty waits for release 3.0's sign-off.
+* P3: the bench's reset runs do not yet check the macros' clocks, so P3 has no test yet. A monitor of the 24 macro clock pins, bound into the bench outside the repository, saw macro edges only on edges 1 to 3 after ``rst_n`` fell and none from edge 4 to the release, over the three mid-traffic resets of the core_reset run (also with those resets held for 25 to 60 cycles) and the resets of the framing run. After each release the first macro edge followed the first transfer.
+* P4: run power-1 is recorded. It gives release 2.0's duty for every macro and the workload's unit mix, which is twelve 64 x 64 units of eight candidates and no small unit, so the workload does not exercise the case of P4. Release 3.0's sign-off, the record after the change, has not run, and neither has a run of sustained small units.
+* P5: the committed scan shift simulation has no macro clock check, and no run of that check or of its bad netlist is recorded.

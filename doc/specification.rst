@@ -3,7 +3,7 @@ GPMR specification
 
 GPMR reorders the merge candidates of a coding unit that is coded in geometric partitioning mode. For every unit it interpolates the reference template of up to eight uni-prediction candidates, takes absolute differences against the unit's own reconstructed template, and folds them into running costs along the top and left edges. For each of the 64 split modes it then orders the candidates by their cost on part A and on part B, and ranks the split modes by the cost of their best pair of distinct candidates. When the entropy decoder signals a split index and two merge indices, the block looks them up in the ranked tables and sends both candidates' motion and the split mode to the blender.
 
-The decoder carries two instances, one per inter pipeline. Each is one flat block, ``gpmr``, on ASAP7, sold in two speed grades from one database and one GDS: 1.1 GHz (level ``gpmr``) and 1.2 GHz (level ``gpmr_1200``). The ports, link formats and registers are given in the interface description (GPMR interface). This document gives the function, the pipeline and the implementation figures that verification needs.
+The decoder carries two instances, one per inter pipeline. Each is one flat block, ``gpmr``, on ASAP7, sold in two speed grades from one database and one GDS: 1.1 GHz (level ``gpmr``) and 1.2 GHz (level ``gpmr_1200``). The ports, link formats and registers are given in the interface description (GPMR interface). This document gives the function, the pipeline and the implementation figures that verification needs. It describes release 3.0, in which every SRAM macro is clocked only on its access cycles (Macro clocks). Figures measured on a built database say which release's database they come from.
 
 Data formats
 ------------
@@ -224,7 +224,7 @@ The kit's 256x64 macro (fakeram_256x64) was withdrawn by the foundry. The kit re
 Window-bank mapping
 ~~~~~~~~~~~~~~~~~~~
 
-The eight banks of a half hold all eight candidates' strips for one unit, 800 words when both edges are 64 long. Word w of line l of the strip of candidate k on edge e (0 top, 1 left) is stored in bank (w + 3 l) mod 8 of the half, at address {k, e, slot}, where slot = l for w <= 7 and slot = 5 + w[0] for w = 8 and 9. A reference beat carries words 2j and 2j + 1 of one line and writes two different banks. A window read needs aligned samples s to s + LANES of two adjacent lines, which lie in words floor(s/8) to floor(s/8) + 2 of each line, and these six words fall in six different banks. No two words share a location. Because no concatenation of index bits fits 800 words into 128-word banks, the bank number and slot are computed combinationally from the Cost stage's counters in the cycle before the bank samples them.
+The eight banks of a half hold all eight candidates' strips for one unit, 800 words when both edges are 64 long. Word w of line l of the strip of candidate k on edge e (0 top, 1 left) is stored in bank (w + 3 l) mod 8 of the half, at address {k, e, slot}, where slot = l for w <= 7 and slot = 5 + w[0] for w = 8 and 9. A reference beat carries words 2j and 2j + 1 of one line and writes two different banks. A window read needs aligned samples s to s + LANES of two adjacent lines, which lie in words floor(s/8) to floor((s + LANES)/8) of each line. These are at most three words a line (two up to eight lanes), and the words of both lines fall in different banks. No two words share a location. Because no concatenation of index bits fits 800 words into 128-word banks, the slot is computed combinationally from the Cost stage's step registers in the cycle before the bank samples it.
 
 Current-template store
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -246,10 +246,43 @@ Memory models
 
 The kit's macros have one timing view, at typical, so sign-off derates them by 10% and the read takes 240 ps of the 909 ps period, or of 833 ps at the 1.2 GHz grade. The kit ships no behavioural model of fakeram7_128x64 and fakeram7_64x256, and its model of fakeram_32x46 ORs each write into the old word. The project's own models of all three write plainly, read synchronously, and give an unknown read word after an edge on which the macro is not enabled.
 
+Macro clocks
+~~~~~~~~~~~~
+
+Every macro's clock pin is driven by a clock gate (``clock_gate``, an ICG) in its wrapper (``sram_128x64``, ``sram_64x256``, ``sram_32x46``). The gate's enable is the macro's ``ce``, which also drives the macro's ``ce_in``, and its test enable is ``scan_en``. A macro is therefore clocked on exactly the cycles on which it is accessed, and on every cycle while ``scan_en`` is 1. Release 2.0 clocked every macro on every cycle.
+
+Each ``ce`` is formed in ``gpmr`` from registers of the unit that requests the access and from the page flags, and none depends combinationally on an input port or on a reset. A window half, a template page and an edge-cost page take reads while the page's full flag is set and writes while it is clear, so a macro of a page never has both of its requesters in one cycle. The result and candidate stores have two requesters each, and the selector's reads take precedence over the writes. In the table, N is the length of an edge, n is the unit's candidate count, and edge t is the edge on which the banks sample a read (Window read).
+
+================ ================= ================================================================================================================================================================================================================================== ================================================================
+Macros           Requested by      Access, and the edge on which the macro is clocked                                                                                                                                                                                 Accesses a unit
+================ ================= ================================================================================================================================================================================================================================== ================================================================
+window banks     ``window_loader`` write of words 2j and 2j + 1 of one reference line, one into an even and one into an odd bank of the half being loaded, on the edge after the beat leaves the skid buffer                                                          two a reference beat, 800 for a 64 x 64 unit of eight candidates
+window banks     ``window_read``   read of the banks that hold the words in which samples s to s + LANES of lines r and r + 1 lie, on edge t, for each step of a present candidate                                                                                    4 n ceil(N / LANES) reads for each present edge
+template stores  ``window_loader`` write of one template beat into the page being loaded, on the edge after the beat leaves the skid buffer                                                                                                                           N / 2 for each present edge
+template stores  ``window_read``   read of TEMPLATE_WORDS words of each of a group's four template lines, on consecutive edges from the one after the group is issued (TEMPLATE_WORDS is 2 at six lanes)                                                              8 ceil(N / LANES) for each present edge at six lanes
+edge-cost stores ``prefix_accum``  write of one word for each position of a group below N, one a cycle, into the store of the group's edge and the unit's page, from the third edge after the lane array's output takes the group's last differences (slot 7, line 3) N for each present edge
+edge-cost stores ``split_eval``    read of P(N - 1) in the store of each present edge on the edge after the unit's ranking starts, then for mode m of P(c - 1) on the (m + 3)th edge after that start, in the store of each present edge whose cut c is above 0       at most 65 for each present edge
+result store     ``split_rank``    write of a mode's orders at {result page, mode} on the edge after the sort network presents them, or one edge later when the selector reads on that edge                                                                           64
+result store     ``selector``      read at {result page, mode} on edge 1 of the selection (Selection timing)                                                                                                                                                          one for each syntax word
+candidate store  ``cand_intake``   write of one motion word at {slot, candidate} on the edge after the candidate beat is accepted, or after the selector's reads when they fall on that edge                                                                          n
+candidate store  ``selector``      reads of {slot, candidate A} and {slot, candidate B} on edges 2 and 3 of the selection, none for a word with a sequence or index error                                                                                             two for each syntax word
+================ ================= ================================================================================================================================================================================================================================== ================================================================
+
+A window read enables only the banks of the words that its samples lie in. With w = floor(s/8), it takes words w to w + floor((s mod 8 + LANES)/8) of lines r and r + 1 from banks (w + j + 3 (r + l)) mod 8 of the unit's half, with j the word and l = 0 or 1 the line. At six lanes a line's seven samples lie in one word or in two:
+
+======= =============== =============
+s mod 8 Words of a line Banks enabled
+======= =============== =============
+0 or 1  w               2
+2 to 7  w and w + 1     4
+======= =============== =============
+
+At eight lanes every read takes two words a line and enables four banks. Release 2.0's decode enabled both words of each line whatever the shift. An assertion in ``window_read`` compares the enabled banks with the banks that it computes on the ring of the half's 64 samples from the read's word, shift and line, apart from the decode, on every cycle, and no bank may be enabled without a read.
+
 Window read
 -----------
 
-The read takes one cycle. The Cost stage's counters form each bank's address, enable and the select of each word position combinationally, and the banks of the half being read sample the address at edge t. There is no address register outside the macro, so the macro's own input register is the bank address register. The banks drive their words, the half and bank select and the alignment shift by s mod 8 pick LANES + 1 samples from each of the two lines, and the lane input registers capture them at edge t + 1. The select signals are registered at edge t beside the macros. An assertion in ``window_read`` checks that every read issued at edge t is at the lane inputs at edge t + 1.
+The read takes one cycle. The Cost stage's step registers form each bank's address and the select of each word position combinationally, and the banks of the half being read sample the address at edge t. The banks that the read enables are decoded from the walk one cycle earlier into a register of one bit a bank (``step_banks``), which is loaded with the step registers, so each bank's enable and clock-gate enable is that bit ANDed with the read flag and the half, through the page's read and write select. There is no address register outside the macro, so the macro's own input register is the bank address register. The banks drive their words, the half and bank select and the alignment shift by s mod 8 pick LANES + 1 samples from each of the two lines, and the lane input registers capture them at edge t + 1. The select signals are registered at edge t beside the macros. An assertion in ``window_read`` checks that every read issued at edge t is at the lane inputs at edge t + 1.
 
 ===================================================== =====
 One-cycle read at SS, 909 ps                          ps
@@ -285,6 +318,8 @@ blend buffer loaded, ``blend_valid`` high from this edge on    107 + T + R
 
 A 64 x 64 unit therefore takes 620 cycles at eight lanes and 812 at six. Back to back, the Cost stage starts a unit's first read on the edge after the previous unit's last read, so the sustained period of 64 x 64 units is T, which is 704 cycles at six lanes against the budget of 960.
 
+The macros' clock gates change no cycle figure: the window read stays one cycle, selection four cycles, and a 64 x 64 unit 704 cycles at six lanes. The testbench's goals on FIGURE window_read_cycles, select_cycles and unit64_cycles hold them.
+
 Errors
 ------
 
@@ -308,36 +343,53 @@ scan_clk   both       10 ns           10 ns           scan shift clock, shift mo
 
 The two speed grades are the same silicon: one routed database and one GDS, closed at the 1.2 GHz grade and signed off at both. They differ only in the core clock's period, the control clock's (still divided 2:1) and the bound on the reset inputs, which is one core period. Uncertainty (27 ps setup, 8 ps hold, 47 ps and 28 ps between the two clocks), the 5% derate (10% on the macros), the port budgets in picoseconds, scan shift at 10 ns, the outline, the pins, the macros and the cycle figures are the same at both. Each mode has one constraints file for both grades, whose core period and reset bound come from the variable ``CORE_PERIOD_PS``: 909 in the 1.1 GHz grade's sign-off configuration, 833 in the 1.2 GHz grade's, and 833 in the flow. At 833 ps the register-to-register budget inside ``clk`` is 806 ps, between ``clk`` and ``ctl_clk`` 786 ps, and inside ``ctl_clk`` 1,639 ps, and the ports keep their budgets outside the block, so each port path has 76 ps less inside it than at 909 ps.
 
-``ctl_clk`` is divided 2:1 from the core clock at the clock generator, with its rising edges on every other rising edge of ``clk``. Paths between the two clocks are ordinary synchronous paths. Each clock has a tree of its own. The core tree starts at a root buffer beside the ``clk`` pin, runs to a buffer at the centre of its sinks and through two four-way levels of equal depth on M6 and M7 to 71 region drivers (70 in release 1.1's tree) and to a buffer beside each macro's clock pin. A region holds at most 24 clock gates and free registers within 60 um, and its driver drives them itself; every clock gate with more than 20 registers or a spread over 30 um is cloned. The trunk's last level, the region drivers and the macro buffers are sized to balance the branches and to give the macros their lead. The control clock runs from a root beside its own pin through a buffer of the same cell beside each core trunk buffer on its way, so that both trees follow each other across corners, and its short line of buffers is trimmed by size at the tree stage and again on extracted wires. As built for release 2.0 at 833 ps (runs grade-2 and release-2.0) the core tree's mean insertion is 284 ps at SS at the tree stage, 271 ps on extracted wires and 249 ps in sign-off, with a spread of 44 ps at the registers at the tree stage, and the control tree ends within 6 ps of it at SS, TT and FF in sign-off; release 1.1's tree (cts-6) gave 284 ps, 275 ps and 254 ps. The macros lead by 29.3 to 48.4 ps at SS and 5.3 to 30.0 ps at FF on the route stage's extracted wires (grade-2), against a target of 40 ps at SS. Hold at the macro pins is met at every corner (run release-2.0). Counters and sticky flags live in the core domain and ``csr`` reads them as levels. The only command, CTRL.ENABLE, is a level that the candidate intake samples when it accepts a header.
+``ctl_clk`` is divided 2:1 from the core clock at the clock generator, with its rising edges on every other rising edge of ``clk``. Paths between the two clocks are ordinary synchronous paths. Each clock has a tree of its own. The core tree starts at a root buffer beside the ``clk`` pin, runs to a buffer at the centre of its sinks and through two four-way levels of equal depth on M6 and M7 to 71 region drivers (70 in release 1.1's tree) and to each macro's clock gate, which stands beside the macro's clock pin where release 2.0 had a buffer. A region holds at most 24 clock gates and free registers within 60 um, and its driver drives them itself; every clock gate with more than 20 registers or a spread over 30 um is cloned. The trunk's last level and the region drivers are sized to balance the branches. Each macro's gate is sized among ICGx4 and ICGx5, LVT or SLVT, to give the macro its lead, with delay buffers ahead of a gate that is still early at its slowest size, and no later sizing or threshold-voltage swap touches it. The DC variants need 70 to 87 ps of enable setup and an RVT gate takes 88 to 110 ps into a macro clock pin, so neither is used. Before the tree exists, placement gives each macro gate's clock pin a latency of -88 ps (the 40 ps lead and the gate's 48 ps) and each macro's clock pin -40 ps, so that the enable cones are timed on their real capture edge. At 833 ps this leaves an enable cone of about 670 ps, against about 711 ps to ``ce_in`` without a gate. The control clock runs from a root beside its own pin through a buffer of the same cell beside each core trunk buffer on its way, so that both trees follow each other across corners, and its short line of buffers is trimmed by size at the tree stage and again on extracted wires. The figures that follow are release 2.0's, whose macros had buffers. As built for release 2.0 at 833 ps (runs grade-2 and release-2.0) the core tree's mean insertion is 284 ps at SS at the tree stage, 271 ps on extracted wires and 249 ps in sign-off, with a spread of 44 ps at the registers at the tree stage, and the control tree ends within 6 ps of it at SS, TT and FF in sign-off; release 1.1's tree (cts-6) gave 284 ps, 275 ps and 254 ps. The macros lead by 29.3 to 48.4 ps at SS and 5.3 to 30.0 ps at FF on the route stage's extracted wires (grade-2), against a target of 40 ps at SS. Hold at the macro pins is met at every corner (run release-2.0). Counters and sticky flags live in the core domain and ``csr`` reads them as levels. The only command, CTRL.ENABLE, is a level that the candidate intake samples when it accepts a header.
 
-Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. The synchronizer's output passes through two further flip-flops without asynchronous reset, and that delayed reset is the synchronous reset of every other register and forces every functional clock gate open, so a reset asserted at any time reaches them only on a clock edge. Every ready and valid output is the AND of its register with both the synchronizer's asynchronously asserted output and the delayed reset, so it falls as soon as a reset is asserted and rises only after both are released. The synchronizer flip-flops are not in the scan chains.
+Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. The synchronizer's output passes through two further flip-flops without asynchronous reset, and that delayed reset (``rst_sync_n``) is the synchronous reset of every other register and forces the clock gate of every register bank open, so a reset asserted at any time reaches them only on a clock edge. It is not part of any macro gate's enable. Every ready and valid output is the AND of its register with both the synchronizer's asynchronously asserted output and the delayed reset, so it falls as soon as a reset is asserted and rises only after both are released. The synchronizer flip-flops are not in the scan chains.
 
 * A core reset alone empties every page, stage and queue, clears the error flags and the unit counter, and leaves the CTRL register as it was. The link partners are reset with it.
 * A control reset alone returns CTRL to its reset value and abandons any AXI4-Lite transaction in flight, while the core goes on. A unit in flight is not disturbed, because the core samples CTRL only when it accepts a header.
 
-In ``func`` the core and control clocks run and ``scan_en`` is 0. In ``shift`` both clock ports carry the tester's 100 MHz clock and ``scan_en`` is 1. Full scan runs on eight chains, ``scan_in[i]`` to ``scan_out[i]``, with a lockup latch where a chain passes between the two clock trees. Every register bank has a clock gate whose test enable is ``scan_en``. The chains are first stitched by location at placement and stitched again at the clock-tree stage, region by region and gate by gate of the core tree, so that few shift paths cross between branches of the tree that part near its root and need a hold buffer. Each chain ends on an AND gate with ``scan_en``, so that ``scan_out`` is 0 in ``func``, and then on the port's buffer. ``scan_en`` reaches the flops through a balanced tree of at most 24 loads a net, built at placement with two levels of buffers below its port buffer.
+The macros' clock gates take no reset term. The asynchronous reset on an ICG enable would not be timed and could cut a clock pulse short, and the delayed reset would stop the clocks only one edge sooner. A core reset stops the macros' clocks only through the registers that form each ``ce`` (Macro clocks), and these take their reset from ``rst_sync_n``. Edges are counted from edge 1, the first rising edge of ``clk`` on which the delay flip-flop after the synchronizer takes the asserted reset. That is the first edge after ``rst_n`` falls, or the next one when the fall reaches the flip-flop within its setup time. The table holds in ``func`` whatever the length of the reset.
+
+=========== ================================================================================================================================================================================
+Edge        Core after ``rst_n`` falls
+=========== ================================================================================================================================================================================
+the fall    the synchronizer's output falls at once, so every core ready and valid output is low and neither a skid buffer nor the selector takes a transfer from here on
+1           the delay flip-flop takes the reset, every other register loads its next state, and a macro is clocked by any access decoded at the previous edge
+2           ``rst_sync_n`` falls, the other registers still load their next state because they sample ``rst_sync_n`` before it falls, and a macro is clocked by any access decoded at edge 1
+3           the register banks' gates are open and every register takes its reset value, and a macro is clocked by any access decoded at edge 2
+4 and later every ``ce`` is low and no macro is clocked
+=========== ================================================================================================================================================================================
+
+A macro can therefore be clocked on edges 1, 2 and 3 and on no later edge of the reset. The accesses on those edges come from work already inside the block, such as a window read of the walk, a beat still in a skid buffer, an edge-cost write or read, a result write or a selection begun before the fall, and none from a transfer, because no port accepts one from the fall on. From edge 3 every page flag is clear, so no macro is clocked again until the first access after the release, and that access follows a transfer accepted after the release. A control reset alone resets none of the registers that form a macro's ``ce``.
+
+In ``func`` the core and control clocks run and ``scan_en`` is 0. In ``shift`` both clock ports carry the tester's 100 MHz clock and ``scan_en`` is 1. Full scan runs on eight chains, ``scan_in[i]`` to ``scan_out[i]``, with a lockup latch where a chain passes between the two clock trees. Every register bank has a clock gate whose test enable is ``scan_en``, and so has every macro, which is then clocked on every shift cycle. The macros are outside the chains, and their contents are not kept through shift. The chains are first stitched by location at placement and stitched again at the clock-tree stage, region by region and gate by gate of the core tree, so that few shift paths cross between branches of the tree that part near its root and need a hold buffer. Each chain ends on an AND gate with ``scan_en``, so that ``scan_out`` is 0 in ``func``, and then on the port's buffer. ``scan_en`` reaches the flops through a balanced tree of at most 24 loads a net, built at placement with two levels of buffers below its port buffer.
 
 Floorplan
 ---------
 
 The outline is L-shaped. Its bounding box is 1.6 : 1, wide, and the entropy decoder's notch takes the northeast corner, 35% of the width by 40% of the height. The die is the L polygon, so the notch has no rows, wires or grid. The core is sized so that the standard cells of the synthesized netlist and the macros fill 52% of it. With 7,102 um2 of cells at six lanes (synthesis of commit 771e1ce) and 13,154 um2 of macros, the core is 38,954 um2, which gives a die of 272.6 x 170.4 um with the notch above y = 102.3 um east of x = 177.2 um. The outline followed the netlist until RTL freeze and is fixed from then on: the floorplan takes the frozen die and core polygons as figures, so a new mapping, such as the one for the 1.2 GHz grade, keeps the die, the rows and the pins where they are and only the utilization moves.
 
-====================== ================================ ==================================================================
-Region                 Box (um)                         Contents
-====================== ================================ ==================================================================
-window cluster         x 1 to 124, y 61 to 169          four columns of four window banks, half 0 west and half 1 east, the template stores on top of the inner columns, ``window_read`` and the lanes in the 40 um channel between the inner columns
-loader                 x 0 to 138, y 0 to 61            ``window_loader``, ``cand_intake``, ``csr``, the link buffers and the reset synchronizers
-accumulator            x 124 to 177, y 101 to 170       ``prefix_accum``
-edge-cost columns      x 138 to 171 and 238 to 272,     the four 64x256 stores in two facing columns, one page a row
-                       y 1 to 101
-rank channel           x 171 to 238, y 1 to 101         ``split_eval`` at both columns' pins, then ``sort_net``, ``split_rank`` and ``selector``, with the result and candidate stores in one column at the middle of the south edge
-====================== ================================ ==================================================================
+================= ======================================= ============================================================================================================================================================================================================================================
+Region            Box (um)                                Contents
+================= ======================================= ============================================================================================================================================================================================================================================
+window cluster    x 1 to 124, y 61 to 169                 four columns of four window banks, half 0 west and half 1 east, the template stores on top of the inner columns, ``window_read`` and the lanes in the 40 um channel between the inner columns
+loader            x 0 to 138, y 0 to 61                   ``window_loader``, ``cand_intake``, ``csr``, the link buffers and the reset synchronizers, and as placed ``split_rank`` and part A of ``sort_net``
+accumulator       x 124 to 177, y 101 to 170              ``prefix_accum``, and as placed the mode terms of ``split_eval``
+edge-cost columns x 138 to 171 and 238 to 272, y 1 to 101 the four 64x256 stores in two facing columns, one page a row
+rank channel      x 171 to 238, y 1 to 101                ``split_eval`` at both columns' pins, then ``sort_net`` (as placed, its part B alone), ``split_rank`` (as placed, its held write alone) and ``selector``, with the result and candidate stores in one column at the middle of the south edge
+================= ======================================= ============================================================================================================================================================================================================================================
 
-The rank pipeline runs from the edge-cost stores through ``split_eval``, ``sort_net`` and ``split_rank`` to the result store, and from there through ``selector`` to the blender pins. All of it lies in one channel between the two edge-cost columns, with no macro between consecutive stages, so the compare-exchange chains of the sort network route in the open and not around a column. The west column stands 14 um east of the window cluster and the east column against the core's east edge under the notch, which leaves a channel of 67 x 100 um. Less the stores, that is 6,280 um2 for 3,000 um2 of synthesized cells in ``split_eval``, ``sort_net``, ``split_rank`` and ``selector`` (48% before repair and the clock tree). The result and candidate stores sit at the south end of the channel, where the selector meets the blender pins below and the syntax pins reach it over the channel from the notch's south edge. The syntax pins stay on that edge alone, because the rank table in ``split_rank`` and the selector that take the syntax word lie below it, while the notch's west edge faces the accumulator. In the earlier plan the sort network had no contiguous area next to its source and its nets detoured above the west column, which cost 248 ps of setup at SS after routing (run signoff-2). The same global-route repair took the new plan from -41 ps to a met setup at SS, with the stores at the south end, against -81 ps with them at the north end under the notch (runs fp-south and fp-north).
+The rank pipeline runs from the edge-cost stores through ``split_eval``, ``sort_net`` and ``split_rank`` to the result store, and from there through ``selector`` to the blender pins. The floorplan gives all of it one channel between the two edge-cost columns, with no macro between consecutive stages, so that the compare-exchange chains of the sort network route in the open and not around a column. The west column stands 14 um east of the window cluster and the east column against the core's east edge under the notch, which leaves a channel of 67 x 100 um. Less the stores, that is 6,280 um2 for 3,000 um2 of synthesized cells in ``split_eval``, ``sort_net``, ``split_rank`` and ``selector`` (48% before repair and the clock tree). The result and candidate stores sit at the south end of the channel, where the selector meets the blender pins below and the syntax pins reach it over the channel from the notch's south edge. The syntax pins stay on that edge alone, because the rank table in ``split_rank`` and the selector that take the syntax word lie below it, while the notch's west edge faces the accumulator. In the earlier plan the sort network had no contiguous area next to its source and its nets detoured above the west column, which cost 248 ps of setup at SS after routing (run signoff-2). The same global-route repair took the new plan from -41 ps to a met setup at SS, with the stores at the south end, against -81 ps with them at the north end under the notch (runs fp-south and fp-north).
+
+The floorplan places the macros, the pins and the blockages, and global placement places the standard cells, which do not all fit in the channel (F1 in the design review). The figures below are those of release 3.0's first placement with the macro gates, counted on the placement stage's DEF with the unit classes of ``flow/unit_image.py``, and its arrangement is that of release 2.0's routed database (runs/units-2.png). ``split_rank`` lies west of the west column, in the loader area south of the window cluster: 10,027 of its 10,159 cells, with the insertion ranking and both rank pages at x 17 to 113 um, and only the held write beside the result store. The sort network is placed by part. Part A (337 of its 355 stage registers), the order A registers and the pair-cost stage stand west of the column, and part B (352 of 355) in the channel, so 4,917 of the sort network's 10,424 cells lie west. The split evaluator's mode terms lie north of the column beside the accumulator, and its heads, totals and part-cost logic in the channel. The selector and the result and candidate stores stand at the south end of the channel, as planned.
+
+The wire that crosses the west column is mainly part A's costs. The evaluator forms the eight part A costs in the channel, and the 168 bits of ``cost_a`` are registered on both sides of the column, so about 160 nets carry them across, into those registers or from them into the first stages of part A. About 40 nets carry part B's two leading entries and their costs into the pair-cost stage, and 21 carry order A back to the result store's write data. The selection's rank lookup also crosses, because the mode read from the rank pages goes east to the result store's address. In all 445 nets have pins both in the rows west of the column and in the channel. In release 2.0's routed database, which has 447 such nets, 299 cross over the column's macros on M6, 88 pass the 6.5 um gap between its two macros (48 on M4, 25 on M6 and 15 on M2), 4 pass south of it and 56 cross in several pieces. That database meets setup and hold at both grades (run release-2.0). The routed figures are release 2.0's, because release 3.0 has not yet been routed.
 
 Each half of the window banks is one inner and one outer column, so a lane sees the same distance, about 100 um to the farthest bank, whichever half it reads. The macros' pins are on their west edge on M4, so each macro is placed R0 or MY and faces its pins towards the logic it serves. The outer window columns face their pins into 8 um channels behind the inner columns, which carry hard placement blockages and only wires.
 
-Macros in a column stand one M4 pitch (0.048 um) apart. The lowest signal pin of every macro lies 0.048 um above its south edge, and M4 keeps 0.072 um between a wire and a wide shape such as the obstruction of the macro below, so abutted macros left a spacing error at that pin (16 router markers, run route-2). The gap is the spacing less the pin's clearance, rounded up to the M4 pitch so that the pins of the upper macro stay on tracks. The two macros of an edge-cost column stand 6.528 um apart instead, so that the column fills the 100.1 um of core below the notch. That gap carries a hard blockage and no rows, and wires cross the column there on M2 to M4. Every other gap between macros, or between a macro and the core edge, is zero or at least 14 um, so that every row keeps a tap within 30 um.
+Macros in a column stand one M4 pitch (0.048 um) apart. The lowest signal pin of every macro lies 0.048 um above its south edge, and M4 keeps 0.072 um between a wire and a wide shape such as the obstruction of the macro below, so abutted macros left a spacing error at that pin (16 router markers, run route-2). The gap is the spacing less the pin's clearance, rounded up to the M4 pitch so that the pins of the upper macro stay on tracks. The two macros of an edge-cost column stand 6.528 um apart instead, so that the column fills the 100.1 um of core below the notch. That gap carries a hard blockage and no rows, and wires cross the column there on M2 to M4 as well as over the macros on the upper layers. Every other gap between macros, or between a macro and the core edge, is zero or at least 14 um, so that every row keeps a tap within 30 um.
 
 Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps over the rows and over the macros' M4 supply pins, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
 
