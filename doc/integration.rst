@@ -10,25 +10,25 @@ Views
 
 ``make views`` builds every view under ``build/flow/views/`` from the final database. Each Liberty view and each SDC is written in a session of its own with one corner loaded.
 
-====================== ====================== =========== ======= ==================================================
-File                   View                   Corner      Mode    Notes
-====================== ====================== =========== ======= ==================================================
-``gpmr.gds``           layout                 .           .       as streamed by the flow, with fill
-``gpmr.lef``           abstract               .           .       obstructions cut to the L, so the notch is free
-``gpmr.v``             final netlist          .           .       scan stitched, with every clock-tree and repair cell
-``gpmr.spef``          parasitics             kit's RC    .       extracted from the final database
-``gpmr_SS.lib``        late timing model      SS          func    0.63 V, 100 C, ``read_liberty -max``
-``gpmr_SS_early.lib``  early timing model     SS          func    ``read_liberty -min``
-``gpmr_TT.lib``        late timing model      TT          func
-``gpmr_TT_early.lib``  early timing model     TT          func
-``gpmr_FF.lib``        late timing model      FF          func
-``gpmr_FF_early.lib``  early timing model     FF          func
-``gpmr_func.sdc``      constraints, 909 ps    .           func    the timer's own copy at the 1.1 GHz grade, as held on the final database
-``gpmr_shift.sdc``     constraints, 909 ps    .           shift   the same at the 1.1 GHz grade
-``gpmr_1200_func.sdc`` constraints, 833 ps    .           func    the timer's own copy at the 1.2 GHz grade
-``gpmr_1200_shift.sdc`` constraints, 833 ps   .           shift   the same at the 1.2 GHz grade
-``gpmr_pins.csv``      pin table              .           .       every signal port's edge, layer and centre
-====================== ====================== =========== ======= ==================================================
+======================= ====================== =========== ======= ==================================================
+File                    View                   Corner      Mode    Notes
+======================= ====================== =========== ======= ==================================================
+``gpmr.gds``            layout                 .           .       as streamed by the flow, with fill
+``gpmr.lef``            abstract               .           .       obstructions cut to the L, so the notch is free
+``gpmr.v``              final netlist          .           .       scan stitched, with every clock-tree and repair cell
+``gpmr.spef``           parasitics             kit's RC    .       extracted from the final database
+``gpmr_SS.lib``         late timing model      SS          func    0.63 V, 100 C, ``read_liberty -max``
+``gpmr_SS_early.lib``   early timing model     SS          func    ``read_liberty -min``
+``gpmr_TT.lib``         late timing model      TT          func
+``gpmr_TT_early.lib``   early timing model     TT          func
+``gpmr_FF.lib``         late timing model      FF          func
+``gpmr_FF_early.lib``   early timing model     FF          func
+``gpmr_func.sdc``       constraints, 909 ps    .           func    the timer's own copy at the 1.1 GHz grade, as held on the final database
+``gpmr_shift.sdc``      constraints, 909 ps    .           shift   the same at the 1.1 GHz grade
+``gpmr_1200_func.sdc``  constraints, 833 ps    .           func    the timer's own copy at the 1.2 GHz grade
+``gpmr_1200_shift.sdc`` constraints, 833 ps    .           shift   the same at the 1.2 GHz grade
+``gpmr_pins.csv``       pin table              .           .       every signal port's edge, layer and centre
+======================= ====================== =========== ======= ==================================================
 
 Each corner has a late and an early timing model, to be read together with ``read_liberty -max`` and ``read_liberty -min``. Both hold the same setup and hold checks at every input, and they differ in the clock-to-output arcs, which hold the latest arrival in the late model and the earliest in the early one. The checks carry the block's own on-chip variation (5% on cells and nets, 10% on the SRAMs), so the top level must not derate cell checks (``set_timing_derate -cell_check``) on the block. The clock-to-output arcs are nominal, and the top level's cell-delay derate applies to them as to its own cells. The checks are scalars, written at the largest transition that the views allow at a pin on late paths (data inputs 80, 60 and 50 ps, clock pins 40, 30 and 25 ps at SS, TT and FF) and at none on early paths, so they hold for any transition up to those figures. The clock-tree path arcs give the block's clock insertion. ``gpmr_<corner>_nominal.lib`` in the same folder is OpenSTA's own model, from which the two are written, and is not part of the hand-off.
 
@@ -65,6 +65,15 @@ The insertion delays are the same at both grades, since one database serves them
 The core tree (runs/cts-6.rst, built again at 833 ps in grade-2): a BUFx24 root buffer at the ``clk`` pin, a centre buffer, two four-way trunk levels on M6 and M7, 71 region drivers that drive the 1,163 clock gates and clones, and 24 macro buffers on the trunk's last level; five buffers and a gate from the port to a register. The top level balances its registers at the block's boundary to these insertion delays.
 
 The SRAM macros are clocked ahead of the registers on purpose, which gives the one-cycle window read its time (GPMR specification, Window read). The tree stage sizes each macro's clock buffer for a lead of 40 ps on the registers' mean at SS. On the route stage's extracted wires of grade-2 the 24 macros' clock pins are 29.3 to 48.4 ps ahead of the registers' mean at SS (270.6 ps) and 5.3 to 30.0 ps ahead at FF; window banks 4 to 6 hold the smallest leads, since their buffers are already at the largest size. This offset is inside the block and is covered by its sign-off.
+
+Gated macro clocks
+------------------
+
+From release 3.0 each SRAM macro is clocked only on its access cycles. Its wrapper puts a clock gate (ICG) between the core clock and the macro's clock pin, and the gate stands beside that pin in place of release 2.0's macro buffer, so its size sets the macro's lead. The gate is enabled by the macro's chip enable, which also drives the macro's ``ce_in`` and is formed from registers inside the block, never directly from an input port. A window read enables only the banks that hold the words its lanes use. The gate's test enable is ``scan_en``, so every macro is clocked on every cycle in shift mode.
+
+The macros' clock pins are inside the block, so the top level sees no new pin, port, SDC clock or timing arc. The pin table and the LEF abstract stay as release 2.0's, and the gates' enable and clock paths lie inside the block, where its own sign-off times them. ``scan_en`` must be held static at 0 in functional mode, as before, because sign-off times it as a constant in both modes. When high it now also opens every macro's gate.
+
+The power figures of the gated block will come from release 3.0's sign-off, and until then the figures under Power are release 2.0's. They will be estimates as well, because they rest on the SRAMs' typical-only models, which charge a macro's clock energy only on the edges that reach its clock pin. A real SRAM still draws some clock energy when it is deselected, so silicon will save less than the model shows.
 
 Resets
 ------
