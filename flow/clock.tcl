@@ -160,9 +160,10 @@ proc balance_regions {drivers} {
   return $buffers
 }
 
-# Each macro's gate sized, among macro_gate_sizes, so that the macro's clock leads the mean
-# register arrival by macro_clock_lead at the slow corner; a macro still early at the slowest
-# size gets a line of buffers ahead of its gate. Returns the number of delay buffers.
+# Each macro leaf sized, among trunk_sizes, on the mean lag of its macros, then each macro's gate,
+# among macro_gate_sizes, so that the macro's clock leads the mean register arrival by
+# macro_clock_lead at the slow corner; a macro still early at the slowest size gets a line of
+# buffers ahead of its gate. Returns the number of delay buffers.
 proc macro_pin_of {gate} {
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -178,9 +179,28 @@ proc macro_lag {gate pin} {
   return [expr {$arrival - ($::macro_register_mean - $macro_clock_lead)}]
 }
 
-proc balance_macro_leads {hookups} {
-  global macro_gate_sizes
+proc leaf_gates {leaf} {
+  set gates {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  return $gates
+}
+
+proc leaf_lag {leaf gates} {
+  set total 0.0
+  foreach gate $gates {
+    set total [expr {$total + [macro_lag $gate [macro_pin_of $gate]]}]
+  }
+  return [expr {$total / max(1, [llength $gates])}]
+}
+
+proc balance_macro_leads {leaves hookups} {
+  global macro_gate_sizes trunk_sizes
   set ::macro_register_mean [register_mean clk]
+  size_to_latest $leaves $trunk_sizes leaf_gates leaf_lag 0.0
   set gates [lmap hookup $hookups {lindex $hookup 1}]
   lassign [size_to_latest $gates $macro_gate_sizes macro_pin_of macro_lag 0.0] before after
   set delays 0
@@ -198,7 +218,9 @@ proc balance_macro_leads {hookups} {
   }
   set lags [lmap gate $gates {macro_lag $gate [macro_pin_of $gate]}]
   set sizes [lmap gate $gates {regsub {_ASAP7_75t} [[$gate getMaster] getName] {}}]
-  puts [format "clock: macro gates sized (%s), leads from %.1f to %.1f ps off macro_clock_lead, %d delay buffers" \
+  set leaf_sizes [lmap leaf $leaves {regsub {_ASAP7_75t} [[$leaf getMaster] getName] {}}]
+  puts [format "clock: macro leaves sized (%s), gates sized (%s), leads from %.1f to %.1f ps off macro_clock_lead, %d delay buffers" \
+    [join [lmap size [lsort -unique $leaf_sizes] {format "%s x%d" $size [llength [lsearch -all $leaf_sizes $size]]}] ", "] \
     [join [lmap size [lsort -unique $sizes] {format "%s x%d" $size [llength [lsearch -all $sizes $size]]}] ", "] \
     [expr {-[tcl::mathfunc::max {*}$lags]}] [expr {-[tcl::mathfunc::min {*}$lags]}] $delays]
   return $delays

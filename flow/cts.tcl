@@ -166,6 +166,58 @@ set trunk_sinks [concat [lmap region $regions {[lindex $region 0] findITerm A}] 
   [lmap hookup $hookups {[lindex $hookup 1] findITerm CLK}]]
 set trunk [build_trunk clk $trunk_sinks]
 set control_net [mirror_trunk ctl_clk $trunk]
+
+# Macro leaves: a macro gate takes about 50 ps into its macro's pin, some 30 ps more than the
+# buffer it replaced. On the register leaves even the fastest gate left the macros 3 to 27 ps
+# short of their lead (run cts-7), and hung on the level above without a buffer, one net's 18
+# loads took 16 to 26 ps of wire and spread the registers from 63 to 79 ps (run cts-8). The gates
+# of each trunk leaf therefore get a leaf buffer of their own at their centre, fed from the level
+# above, which the balancing below sizes for the lead.
+set leaf_gates [dict create]
+foreach hookup $hookups {
+  set gate [lindex $hookup 1]
+  set leaf_net [[$gate findITerm CLK] getNet]
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict lappend leaf_gates [[$iterm getInst] getName] $gate
+    }
+  }
+}
+set macro_leaves {}
+set leaf_master [$db findMaster $trunk_buffer]
+foreach {leaf_name gates} $leaf_gates {
+  set leaf [$block findInst $leaf_name]
+  if {![string match clk_trunk_*_level* $leaf_name]} {
+    error "cts: macro gates hang on $leaf_name, not on a trunk leaf"
+  }
+  set leaf_net [[$leaf findITerm Y] getNet]
+  set xs [lmap gate $gates {lindex [$gate getLocation] 0}]
+  set ys [lmap gate $gates {lindex [$gate getLocation] 1}]
+  set feed [[$leaf findITerm A] getNet]
+  for {set level 1} {$level < $macro_leaf_lift} {incr level} {
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
+  set name clk_macro_leaf_[llength $macro_leaves]
+  set net [trunk_buffer_at $leaf_master $name [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}] $feed]
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+  }
+  lappend macro_leaves [$block findInst $name]
+  set loads [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    set trunk [lsearch -all -inline -not -exact $trunk $leaf_name]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+}
+puts "cts: [llength $macro_leaves] macro leaves for [llength $hookups] macro gates, [llength $trunk] trunk buffers left"
 repair_clock_inverters
 clock_tree_synthesis -clk_nets [$control_net getName] -root_buf $root_buffer \
   -buf_list $tree_buffers -no_insertion_delay -dont_use_dummy_load -repair_clock_nets
@@ -183,8 +235,8 @@ set branches [lmap region $regions {lindex $region 0}]
 set balance_buffers [balance_regions $branches]
 report_register_arrivals "after balancing the regions"
 
-# macro leads by the size of each macro's gate
-balance_macro_leads $hookups
+# macro leads by the size of each macro leaf and gate
+balance_macro_leads $macro_leaves $hookups
 detailed_placement
 estimate_parasitics -placement
 

@@ -5,6 +5,7 @@ source flow/settings/eco.tcl
 set corners {SS FF}
 source flow/load.tcl
 source flow/reports.tcl
+source flow/macro_enables.tcl
 source flow/clock.tcl
 set ::clock_tree_built 1
 
@@ -382,6 +383,7 @@ set enable_buffers [enable_depth [[$block findBTerm scan_en] getNet]]
 puts "eco: scan_en reaches the scan flops through at most $enable_buffers buffers"
 
 report_path_classes $out/eco/paths.rpt
+report_macro_enables $out/eco/macro_enables.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco/electrical.rpt
 report_timing_summary "after the ECO" $out/eco/summary.txt [list slvt_swaps [dict size $swapped] eco_cells $eco_cells \
   rerouted_nets $rerouted drc_violations $violations scan_enable_depth $enable_buffers]

@@ -4,6 +4,7 @@ source flow/settings/route.tcl
 set corners {SS FF}
 source flow/load.tcl
 source flow/reports.tcl
+source flow/macro_enables.tcl
 set ::clock_tree_built 1
 read_stage $out/cts/$design.odb
 set_parasitics
@@ -64,6 +65,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_timing_summary "global route, repaired" $out/route/summary_global_repaired.txt
 report_path_classes $out/route/paths_global.rpt
+report_macro_enables $out/route/macro_enables_global.rpt
 
 # the clock trees at global route, with the hold buffers of the stage and of this one by class
 set report_folder $out/route
@@ -113,5 +115,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/rout
 report_clock_skew -setup -digits 1 > $out/route/skew.rpt
 report_clock_skew -hold -digits 1 >> $out/route/skew.rpt
 report_macro_leads $out/route/macro_clock.rpt
+report_macro_enables $out/route/macro_enables.rpt
 report_timing_summary "routed, extracted" $out/route/summary.txt [list drc_violations $violations \
   wire_length_um [format %.0f $wire_length] hold_buffers $hold_buffers]

@@ -17,6 +17,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc stage_of {name master region gate} {
+  if {[string match clk_macro_leaf_* $name]} {
+    return "macro leaf"
+  }
   if {[string match ICG* $master] && [is_macro_gate_name $name]} {
     return "macro gate"
   }
@@ -157,7 +160,7 @@ puts $channel [format "%-8s %-22s %5s %7s %7s %7s %7s %7s %7s %7s  %s" clock sta
   "far um" "hpwl um" "cell ps" "wire ps" "stage" "ps/um" "cells"]
 foreach clock {clk ctl_clk} {
   foreach stage {{port wire} {balance line} {root buffer} {builder above regions} trunk {region driver} {region tree}
-      {macro gate} gate {below gate}} {
+      {macro leaf} {macro gate} gate {below gate}} {
     set picked {}
     foreach row $rows {
       if {[lindex $row 0] eq $clock && [lindex $row 1] eq $stage} {

@@ -14,14 +14,14 @@ $(OUT)/cts/$(DESIGN).odb: $(OUT)/cts/inputs.sha256 $(OUT)/place/$(DESIGN).odb
 # global and detailed routing, extraction
 route: $(OUT)/route/$(DESIGN).odb
 $(OUT)/route/inputs.sha256: FORCE $(OUT)/cts/inputs.sha256
-	$(call inputs_hash,flow/route.tcl flow/tree_report.tcl flow/tree_stages.tcl flow/settings/route.tcl $(BACKEND_TCL) $(SDC) $(OUT)/cts/inputs.sha256)
+	$(call inputs_hash,flow/route.tcl flow/macro_enables.tcl flow/tree_report.tcl flow/tree_stages.tcl flow/settings/route.tcl $(BACKEND_TCL) $(SDC) $(OUT)/cts/inputs.sha256)
 $(OUT)/route/$(DESIGN).odb: $(OUT)/route/inputs.sha256 $(OUT)/cts/$(DESIGN).odb
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
 # scripted timing fixes on the routed database
 eco: $(OUT)/eco/$(DESIGN).odb
 $(OUT)/eco/inputs.sha256: FORCE $(OUT)/route/inputs.sha256
-	$(call inputs_hash,flow/eco.tcl flow/tree_report.tcl flow/tree_stages.tcl flow/settings/route.tcl flow/settings/eco.tcl $(BACKEND_TCL) $(SDC) $(OUT)/route/inputs.sha256)
+	$(call inputs_hash,flow/eco.tcl flow/macro_enables.tcl flow/tree_report.tcl flow/tree_stages.tcl flow/settings/route.tcl flow/settings/eco.tcl $(BACKEND_TCL) $(SDC) $(OUT)/route/inputs.sha256)
 $(OUT)/eco/$(DESIGN).odb: $(OUT)/eco/inputs.sha256 $(OUT)/route/$(DESIGN).odb
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 

@@ -19,6 +19,10 @@ set trunk_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16
 set region_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
+# Macro leaves hang this many trunk levels above the register leaves whose gates they take. Fed
+# from the trunk's centre (2), they delayed the registers' mean to 311.6 ps at SS (run cts-10).
+set macro_leaf_lift 1
+
 # delay lines: control tree and branch balancing
 set delay_buffer BUFx4_ASAP7_75t_L
 
