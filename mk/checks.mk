@@ -43,7 +43,7 @@ check-bad-inputs:
 	rm -rf $(BAD_INPUTS)
 	mkdir -p $(BAD_INPUTS)/scan-swapped $(BAD_INPUTS)/scan-reordered $(BAD_INPUTS)/xcheck $(BAD_INPUTS)/withdrawn \
 	  $(BAD_INPUTS)/slvt $(BAD_INPUTS)/floorplan $(BAD_INPUTS)/prefix-accum $(BAD_INPUTS)/views-nominal \
-	  $(BAD_INPUTS)/views-corner $(BAD_INPUTS)/grades/signoff $(BAD_INPUTS)/window-read
+	  $(BAD_INPUTS)/views-corner $(BAD_INPUTS)/grades/signoff $(BAD_INPUTS)/window-read $(BAD_INPUTS)/reset-clocks
 
 # bad inputs
 	$(PYTHON) tests/bad_inputs/scan_chains.py $(SCAN_CHAINS) $(BAD_INPUTS)/scan-swapped/scan_chains.txt swapped
@@ -60,6 +60,8 @@ check-bad-inputs:
 	git ls-files -- rtl tests models signoff design.json design_1200.json | tar -cf - -T - | tar -xf - -C $(BAD_INPUTS)/window-read
 	patch -d $(BAD_INPUTS)/window-read -p1 < tests/faults/window_read_all_words.patch
 	patch -d $(BAD_INPUTS)/prefix-accum -p1 < tests/bad_inputs/prefix_accum_missing_slot.patch
+	cp -r rtl $(BAD_INPUTS)/reset-clocks/
+	patch -d $(BAD_INPUTS)/reset-clocks -p1 < tests/faults/macro_clock_in_reset.patch
 	cp $(OUT)/views/$(DESIGN)_SS_nominal.lib $(BAD_INPUTS)/views-nominal/$(DESIGN)_SS.lib
 	cp $(OUT)/views/$(DESIGN)_FF.lib $(BAD_INPUTS)/views-corner/$(DESIGN)_SS.lib
 	cp $(OUT)/views/$(DESIGN)_FF_early.lib $(BAD_INPUTS)/views-corner/$(DESIGN)_SS_early.lib
@@ -86,6 +88,9 @@ check-bad-inputs:
 	$(call expect_failure,prefix-accum,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-prefix-accum \
 	  PREFIX_ACCUM_RTL=$(BAD_INPUTS)/prefix-accum/rtl TESTS_BUILD=$(BAD_INPUTS)/prefix-accum,\
 	  ^prefix accum: FAIL .*: slot [1-7] of a [1-7]-candidate unit holds [0-9a-f]+)
+	$(call expect_failure,reset-clocks,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-reset-clocks \
+	  RESET_CLOCKS_RTL=$(BAD_INPUTS)/reset-clocks/rtl TESTS_BUILD=$(BAD_INPUTS)/reset-clocks,\
+	  ^reset clocks: [0-9]+ core resets. [0-9]+ macro edges on edges 1 to 3. [1-9][0-9]* from edge 4 to the release \(u_result_store\.u_macro\): FAIL$$)
 
 	$(call expect_failure,views-nominal,$(PYTHON) scripts/view_check.py --views $(OUT)/views --corners SS \
 	  --liberty $(BAD_INPUTS)/views-nominal --out $(BAD_INPUTS)/views-nominal/check,\
@@ -95,7 +100,7 @@ check-bad-inputs:
 	  ^view check: SS [a-z]+ input setup: views \+[0-9.]+ ps against flat$$)
 
 	$(call expect_failure,window-read,(cd $(BAD_INPUTS)/window-read && signoff run signoff/gpmr.toml -j $(THREADS) \
-	  --only bench --out $(abspath $(BAD_INPUTS))/window-read/signoff),\
+	  --only bench --out $(abspath $(BAD_INPUTS))/window-read-signoff),\
 	  window_read.sv:[0-9]+: Assertion failed in gpmr_tb.dut.u_window_read)
 
 	$(call expect_failure,grades,$(PYTHON) scripts/check_grades.py --root $(BAD_INPUTS)/grades,\
@@ -103,8 +108,8 @@ check-bad-inputs:
 
 	@caught=$$(grep -c '^CAUGHT' $(BAD_INPUTS)/steps || true); \
 	missed=$$(grep -c '^MISSED' $(BAD_INPUTS)/steps || true); \
-	if [[ $$missed -ne 0 || $$caught -ne 12 ]]; then \
-	  echo "check-bad-inputs: FAIL, $$caught of 12 bad inputs rejected"; \
+	if [[ $$missed -ne 0 || $$caught -ne 13 ]]; then \
+	  echo "check-bad-inputs: FAIL, $$caught of 13 bad inputs rejected"; \
 	  exit 1; \
 	fi; \
 	echo "check-bad-inputs: PASS, every check rejected its bad input"

@@ -24,3 +24,29 @@ test-prefix-accum:
 	  models/ICGx1_ASAP7_75t_L.v tests/prefix_accum_tb.sv > $(TESTS_BUILD)/prefix_accum/build.log
 	$(TESTS_BUILD)/prefix_accum/obj/prefix_accum | tee $(TESTS_BUILD)/prefix_accum/prefix_accum.log
 	grep -q '^prefix accum: PASS$$' $(TESTS_BUILD)/prefix_accum/prefix_accum.log
+
+# macro clocks through the locked testbench's mid-traffic core resets, built as the sign-off bench is
+RESET_CLOCKS_RTL ?= rtl
+RESET_CLOCKS_BUILD = $(TESTS_BUILD)/reset_clocks
+
+.PHONY: test-reset-clocks
+
+test-reset-clocks:
+	rm -rf $(RESET_CLOCKS_BUILD)
+	mkdir -p $(RESET_CLOCKS_BUILD)
+	$(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(RESET_CLOCKS_BUILD)/obj --cc --main --exe \
+	  --prefix Vbench --top-module gpmr_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+	  --output-split-cfuncs 1000 -Itests -I$(RESET_CLOCKS_RTL) -I. models/*.v \
+	  $(patsubst rtl/%,$(RESET_CLOCKS_RTL)/%,$(RTL)) tests/stream_source.sv tests/gpmr_tb.sv \
+	  tests/reset/macro_clock_monitor.sv > $(RESET_CLOCKS_BUILD)/build.log
+	$(MAKE) -s -C $(RESET_CLOCKS_BUILD)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(RESET_CLOCKS_BUILD)/compile.log
+
+# framing ends every case with a core reset
+	for test in core_reset framing; do \
+	  prlimit --fsize=50000000 --core=0 --stack=1000000000 $(RESET_CLOCKS_BUILD)/obj/bench +verilator+seed+1 \
+	    +test=$$test +period_ns=0.833 | tee $(RESET_CLOCKS_BUILD)/$$test.log; \
+	  grep -q '^BENCH PASS$$' $(RESET_CLOCKS_BUILD)/$$test.log; \
+	  grep -q '^reset clocks: .*: PASS$$' $(RESET_CLOCKS_BUILD)/$$test.log; \
+	done

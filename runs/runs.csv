@@ -61,3 +61,9 @@ signoff-11,d0a4a6b,make signoff at both grades (record stale; then --record: SIG
 release-2.0,0793ac8 from a clean clone,make signoff at both grades (SIGNOFF PASS twice),20.6,0.0,11.0,0,0,21692.8
 drc-seeds-2,d0a4a6b (release 2.0's database),drc check on four more seeds (all passed),,,,,0,
 grade-1,59ec828 rebuilt; timed at 833 ps,release 1.2's routed database timed at 833 ps by class,-54.5,-46123.3,10.8,,,21557.6
+place-8,cfff1eb,placement at 833 ps with the macro gates (ideal clocks; macro enable cones +158.4 ps at worst),0.0,0.0,9.6,,,21299
+cts-7,cfff1eb,tree with the macro gates on the register leaves (stopped at repair; leads 13 to 37 ps),,,,,,
+cts-8,cfff1eb,tree with the macro gates on level 1 (leads 19 to 43 ps; register spread 54.2 ps),0.0,0.0,0.0,,,21625.2
+cts-9,5c1ab88,tree with macro leaves from level 1 (leads 10 to 41 ps; odb lost to a script edit),0.0,0.0,0.0,,,
+cts-10,5c1ab88 with macro_leaf_lift 2,tree with macro leaves from the centre (register mean 311.6 ps),0.0,0.0,0.0,,,
+cts-11,5c1ab88,tree with macro leaves from level 1 (cts-9 reproduced),0.0,0.0,0.0,,,21619.0
