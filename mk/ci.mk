@@ -34,6 +34,7 @@ CI_WITHDRAWN = scripts/check_withdrawn_macro.sh $(CI_FLOW_FOLDERS)
 CI_MODEL = $(PYTHON) model/test_model.py
 CI_WINDOW_MAP = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-window-map
 CI_PREFIX_ACCUM = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-prefix-accum
+CI_RESET_CLOCKS = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) test-reset-clocks
 CI_XCHECK = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) xcheck THREADS=$(CI_JOBS)
 CI_SCAN = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-sim THREADS=$(CI_JOBS)
 
@@ -43,6 +44,7 @@ ci:
 	@$(call ci_step,model,$(CI_MODEL))
 	@$(call ci_step,window_map,$(CI_WINDOW_MAP))
 	@$(call ci_step,prefix_accum,$(CI_PREFIX_ACCUM))
+	@$(call ci_step,reset_clocks,$(CI_RESET_CLOCKS))
 	@$(call ci_step,grades,$(CI_GRADES))
 	@$(call ci_step,sources,$(CI_SOURCES))
 	@$(call ci_step,sources_1200,$(CI_SOURCES_1200))
