@@ -160,7 +160,9 @@ def group_table(runs):
     body = [[name] + [f"{run['figures'][key]:.2f}" for run in runs] for name, key in GROUPS]
     body.append(["block"] + [f"{run['figures']['power_mw']:.2f}" for run in runs])
     body.append(["leakage, within the groups"] + [f"{run['figures']['leakage_power_mw']:.2f}" for run in runs])
-    header = ["Group"] + [f"{run['name']}, {1e3 * run['figures']['period_ns']:.0f} ps, mW" for run in runs]
+    labels = ["before, ", "after, "] if len(runs) == 2 and runs[0]["name"] == runs[1]["name"] else ["", ""]
+    header = ["Group"] + [f"{label}{run['name']}, {1e3 * run['figures']['period_ns']:.0f} ps, mW"
+                          for label, run in zip(labels, runs)]
     return table(header, body)
 
 
