@@ -49,7 +49,7 @@ SLVT (5) and ICGx5 LVT (3). Arrival by stage at SS::
    clk macro clock pins           24   241.1   251.9   272.5     131.5   141.2   157.7
 
 The edge-cost, result and candidate stores and window banks 8, 9 and 12 to 15 lead by 37 to 41 ps.
-Window banks 0 to 3, 10 and 11 and the template stores lead by 22 to 28 ps, and window banks 4 to 6
+Window banks 0 to 3, 7, 10 and 11 and the template stores lead by 21 to 28 ps, and window banks 4 to 6
 by 10 to 14 ps (-2 to -4 ps at FF). The pin channels carry no rows (GPMR specification,
 Floorplan), so the gates of window banks 4 to 6 and 12 to 14 stand 19 to 27 um from their macros'
 clock pins at the end of the channel or across the macro, and that wire takes up to 22 ps. The
