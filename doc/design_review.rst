@@ -173,10 +173,10 @@ The plan was reviewed twice against the requirements, each time by reading alone
      - The scan shift simulation checks a clock pulse at every macro's clock pin on every shift cycle.
      - that check, seen to fail on a netlist with one gate's test enable tied low, in ``make check-bad-inputs``
 
-The tests of P1 to P5 have run as follows on the release 3.0 RTL (commit cfff1eb) and flow:
+The tests of P1 to P5 ran as follows on release 3.0 (commit 0c362aa, whose database the working build of the same flow inputs made first):
 
-* P1: the first placement with the gates wrote ``macro_enables.rpt``, with the gates' clock pins at -88 ps. Its worst enable setup is +158.4 ps (the candidate store), and +273.7 ps for the 16 window-bank gates, at 833 ps with ideal clocks. The routed record and ``make timing-classes`` with the enable classes have not run.
-* P2: the ten bench runs of ``design.json`` passed with the assertion on a Verilator build of the bench, and the same build with ``tests/faults/window_read_all_words.patch`` applied stopped on the assertion in the workload run. ``make check-bad-inputs`` with the new step has not run. Run power-1 gives release 2.0's window-bank duty on the workload (0.284) and, by arithmetic, 0.257 with the new decode, an estimate. The measured duty waits for release 3.0's sign-off.
-* P3: the bench's reset runs do not yet check the macros' clocks, so P3 has no test yet. A monitor of the 24 macro clock pins, bound into the bench outside the repository, saw macro edges only on edges 1 to 3 after ``rst_n`` fell and none from edge 4 to the release, over the three mid-traffic resets of the core_reset run (also with those resets held for 25 to 60 cycles) and the resets of the framing run. After each release the first macro edge followed the first transfer.
-* P4: run power-1 is recorded. It gives release 2.0's duty for every macro and the workload's unit mix, which is twelve 64 x 64 units of eight candidates and no small unit, so the workload does not exercise the case of P4. Release 3.0's sign-off, the record after the change, has not run, and neither has a run of sustained small units.
-* P5: the committed scan shift simulation has no macro clock check, and no run of that check or of its bad netlist is recorded.
+* P1: placement timed the enable cones with the gates' clock pins at -88 ps: +158.4 ps at worst (the candidate store) and +273.7 ps for the window banks, with ideal clocks. On the final database with sign-off's extraction at 833 ps (``make timing-classes``) the worst enable setup at SS is +187.6 ps (the edge-cost stores) and +227.0 ps for the window banks, and the worst enable hold at FF +105.0 ps, so no enable had to be registered a cycle early. The gates' 51 ps into a macro pin leaves 12 of the 24 macros short of the 40 ps lead (run cts-7).
+* P2: the assertion held in every bench run of both sign-off configurations (run release-3.0), and ``make check-bad-inputs`` saw it fail on ``tests/faults/window_read_all_words.patch``. The window banks' duty fell from 0.285 to 0.257 on the workload, and their bank-cycles in the sign-off activity equal the count of the new decode exactly (run power-2).
+* P3: ``make test-reset-clocks`` runs the locked bench's core_reset and framing tests with a monitor bound to the 24 macro clock pins: 3 and 16 core resets, with 30 and 19 macro edges on edges 1 to 3 and none from edge 4 to the release. It runs in CI and fails on ``tests/faults/macro_clock_in_reset.patch``, which holds the result store's enable high through a reset, in ``make check-bad-inputs``.
+* P4: runs power-1 and power-2 give every macro's duty before and after with the workload's unit mix. The workload holds only 64 x 64 units, so the higher rank-side duty of small units is not exercised. By the plan's arithmetic it would add about 3 mW at 833 ps.
+* P5: the scan shift simulation counted one clock pulse at each of the 24 macro clock pins on each of 1,151 shift cycles on the final netlist (run release-3.0), and ``make check-bad-inputs`` saw it fail on a netlist with the test enable of window bank 3's gate tied low.

@@ -1,7 +1,7 @@
 GPMR release notes
 ==================
 
-A GPMR release is one commit. A clean clone of it, built by ``make signoff`` from an empty build folder, gave ``SIGNOFF PASS`` and passed every one of the project's own checks, and the record of that run in ``runs/`` holds the release's figures. Releases 1.0 to 2.0 share the RTL frozen at commit 834ab0d with six interpolation lanes, the L-shaped outline, the pins, the macros and their placement, and the modes and port budgets. Releases 1.1 and 1.2 each changed the flow from one stage on and kept the database before it, and release 2.0 built the whole flow again at 833 ps.
+A GPMR release is one commit. A clean clone of it, built by ``make signoff`` from an empty build folder, gave ``SIGNOFF PASS`` and passed every one of the project's own checks, and the record of that run in ``runs/`` holds the release's figures. Releases 1.0 to 2.0 share the RTL frozen at commit 834ab0d with six interpolation lanes, and every release shares the L-shaped outline, the pins, the macros and their placement, and the modes and port budgets. Releases 1.1 and 1.2 each changed the flow from one stage on and kept the database before it, release 2.0 built the whole flow again at 833 ps, and release 3.0 changed the RTL for power and built the flow again.
 
 .. list-table::
    :header-rows: 1
@@ -12,9 +12,9 @@ A GPMR release is one commit. A clean clone of it, built by ``make signoff`` fro
      - Record
      - Change
    * - 3.0
-     - .
-     - .
-     - Each SRAM's clock gated by its access enable, for power. In progress, not signed off.
+     - 0c362aa
+     - release-3.0
+     - Each SRAM's clock gated by its access enable, for power, at both grades from one database.
    * - 2.0
      - 0793ac8
      - release-2.0
@@ -39,7 +39,31 @@ Release 3.0
 
 Release 3.0 gives every SRAM macro a clock that runs only on its access cycles, to cut the block's power. Each SRAM wrapper (``sram_128x64``, ``sram_64x256``, ``sram_32x46``) puts a clock gate (ICG) between the core clock and the macro's clock pin. The gate is enabled by the macro's chip enable, which still drives the macro's ``ce_in``, and its test enable is ``scan_en``, so every macro is clocked on every cycle in shift mode. A window read now enables only the banks that hold the words its lanes use: two or four at six lanes, 3.51 on average on the workload, where release 2.0 enabled four on every read (run power-1). Function, cycle figures, ports, pins, outline, macro placement, modes and limits stay as they are at both grades. The 1.2 GHz grade's sign-off configuration gains a target of at most 100 mW at TT on the testbench's workload, against release 2.0's 135.2 mW (run release-2.0, an estimate).
 
-The figures of release 3.0 come with its release record. None is given here, since it has not been signed off.
+The tree stage hangs each leaf's macro gates on a macro leaf buffer of their own, fed from the trunk level above, and sizes the leaves and gates for the macros' lead (run cts-7). Placement buffers every scan input in the scan stitch, so the ECO finds no unbuffered input.
+
+======================================== ==================== ==================== ====================
+Figure                                   release 2.0,         release 3.0,         release 3.0,
+                                         833 ps               909 ps (gpmr)        833 ps (gpmr_1200)
+======================================== ==================== ==================== ====================
+verdict                                  SIGNOFF PASS         SIGNOFF PASS         SIGNOFF PASS
+power at TT on the workload              135.2 mW             69.1 mW              71.6 mW
+of it in the SRAMs / clock tree          120.0 / 5.35 mW      56.4 / 3.81 mW       57.7 / 4.15 mW
+setup, func, SS / TT / FF                +20.6 / +105.2       +97.9 / +206.4       +21.9 / +130.4
+                                         / +147.1 ps          / +251.0 ps          / +175.0 ps
+hold, func and shift, SS / TT / FF       +20.6 / +17.2        +27.2 / +17.5        the same
+                                         / +11.0 ps           / +11.0 ps
+clk tree at the tree stage, mean/spread  283.7 / 44.1 ps      282.6 / 36.9 ps      the same database
+clk mean register arrival in sign-off    249.5 ps             248.6 ps             248.6 ps
+ctl_clk less clk, SS / TT / FF           +5.6 / +0.7 / -2.1   +5.9 / +0.2 / -3.3   the same
+macros' lead at SS, extracted            29.3 to 48.4 ps      12.6 to 44.2 ps      the same
+cells, synthesized / routed              55,224 / 59,355      56,172 / 59,793      the same database
+SLVT share                               10.5%                11.1%                the same
+static IR drop                           1.36%                0.78%                0.85%
+signal wire                              498,955 um           482,097 um           the same
+Liberty views less flat timing, 78 pairs -20.1 to -1.5 ps     -19.1 to -0.7 ps     the same views
+======================================== ==================== ==================== ====================
+
+The figures are those of runs release-3.0 and power-2, against run release-2.0, and the view check times the views at 833 ps. The macro clock gates' enables meet setup at SS by +187.6 ps at worst and hold at FF by +105.0 ps (``make timing-classes`` at 833 ps on the working build of release 3.0's database). The pin table and the LEF abstract's outline and pins equal release 2.0's (``scripts/compare_views.py``). The macros' lead falls short of 40 ps for 12 of the 24 macros, as the README's open items say.
 
 Release 2.0
 -----------
@@ -342,7 +366,7 @@ Building a release
 
 Each release is built from its own commit with ``make signoff``, which runs the flow to the views, the sign-off command and the project's own checks.
 
-Release 2.0: Build it with ``git checkout 0793ac8`` and ``make signoff``.
+Releases 3.0 and 2.0: Build one with ``git checkout 0c362aa`` or ``git checkout 0793ac8`` and ``make signoff``.
 
 Releases 1.2, 1.1 and 1.0: Their checkouts do not have the 1.2 GHz grade's limits file, which the sign-off command's lock check asks for now that the specification's lock holds it. To build one, check it out with a ``build`` folder of its own, copy ``signoff/gpmr_1200.limits.toml`` from this branch into its ``signoff/`` folder, and run ``make signoff``; it signs off the 1.1 GHz grade alone.
 
@@ -353,6 +377,9 @@ Releases 1.2, 1.1 and 1.0: Their checkouts do not have the 1.2 GHz grade's limit
    * - Release
      - Commit
      - Grades it signs off
+   * - 3.0
+     - 0c362aa
+     - ``gpmr`` (909 ps) and ``gpmr_1200`` (833 ps)
    * - 2.0
      - 0793ac8
      - ``gpmr`` (909 ps) and ``gpmr_1200`` (833 ps)

@@ -67,3 +67,8 @@ cts-8,cfff1eb,tree with the macro gates on level 1 (leads 19 to 43 ps; register 
 cts-9,5c1ab88,tree with macro leaves from level 1 (leads 10 to 41 ps; odb lost to a script edit),0.0,0.0,0.0,,,
 cts-10,5c1ab88 with macro_leaf_lift 2,tree with macro leaves from the centre (register mean 311.6 ps),0.0,0.0,0.0,,,
 cts-11,5c1ab88,tree with macro leaves from level 1 (cts-9 reproduced),0.0,0.0,0.0,,,21619.0
+route-5,5c1ab88,global and detailed route at 833 ps with the macro gates (macro enables +187.3 ps),0.0,0.0,0.0,0,0,21640.3
+eco-11,5c1ab88,ECO at 833 ps (152 SLVT swaps; no unbuffered input),0.0,0.0,0.0,,0,21652.3
+signoff-12,ab5ba41 (flow of 7cfed74),sign-off of both grades with --record (SIGNOFF PASS at both),21.9,0.0,11.0,0,0,
+release-3.0,0c362aa from a clean clone,make signoff at both grades (SIGNOFF PASS twice; route restarted after an out-of-memory kill),21.9,0.0,11.0,0,0,21652.3
+drc-seeds-3,the flow of 0c362aa (release 3.0's database),drc check on four more seeds (all passed),,,,,0,

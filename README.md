@@ -2,50 +2,48 @@
 
 GPMR is the geometric-partition merge-candidate template reorderer of an 8K video decoder. For every coding unit in geometric partitioning mode it interpolates the reference templates of up to eight uni-prediction merge candidates, costs them against the unit's reconstructed template, ranks the 64 split modes by their best pair of distinct candidates, and answers each signaled split and merge index with the two candidates' motion for the blender. It is one flat block, `gpmr`, on ASAP7 with 24 SRAM macros, built with six interpolation lanes, and it comes in two speed grades from one routed database and one GDS: 1.1 GHz (level `gpmr`, core clock 909 ps) and 1.2 GHz (level `gpmr_1200`, core clock 833 ps).
 
-![routed layout of release 2.0, run release-2.0](runs/final-6.png)
+![routed layout of release 3.0, run release-3.0](runs/final-7.png)
 
-The routed database of release 2.0 (run release-2.0, drawn by `flow/routed_image.py`): the L-shaped die with the entropy decoder's notch at the northeast, the sixteen window banks and two template stores in four columns at the west, and the four edge-cost stores in two columns under the notch, with the rank pipeline in the channel between them. Cell outlines, fillers included, are grey and hide the wires between the rows. Over the macros the signal wires show, from M2 (light) to M7 (dark), with the M9 supply straps in yellow.
+The routed database of release 3.0 (drawn by `flow/routed_image.py`): the L-shaped die with the entropy decoder's notch at the northeast, the sixteen window banks and two template stores in four columns at the west, and the four edge-cost stores in two columns under the notch. Cell outlines are grey and hide the wires between the rows. Over the macros the signal wires show, from M2 (light) to M7 (dark), with the M9 supply straps in yellow.
 
 ## Targets and results
 
-The figures are release 2.0's, from run release-2.0, a clean clone of commit 0793ac8 built by `make signoff`. The working build of commit d0a4a6b, with the same build inputs, gave the same sign-off figures (run signoff-11). Release 3.0's changes to the RTL and the flow are not in them. Power and IR drop rest on the SRAMs' typical-only models and are estimates, as is every timing figure of a path through a macro.
+The figures are release 3.0's, from run release-3.0, a clean clone of commit 0c362aa built by `make signoff`. Power and IR drop rest on the SRAMs' typical-only models and are estimates, as is every timing figure of a path through a macro.
 
-| Item | Target | 1.1 GHz grade (`gpmr`, 909 ps) | 1.2 GHz grade (`gpmr_1200`, 833 ps) | Run |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS gpmr: 29 passed` | `SIGNOFF PASS gpmr_1200: 29 passed` | release-2.0 |
-| setup, func, SS, 5% OCV | no negative slack; at least +10 ps at 833 ps | +96.6 ps | +20.6 ps | release-2.0 |
-| setup, func, TT and FF | no negative slack | +181.2 ps at TT, +223.1 ps at FF | +105.2 ps at TT, +147.1 ps at FF | release-2.0 |
-| hold, func and shift, SS, TT, FF | no negative slack; at least +5 ps | +11.0 ps at worst (FF) | the same | release-2.0 |
-| shift mode, 100 MHz | no negative slack | setup +897.3 ps at SS, on the resets' 909 ps bound; hold met | setup +821.3 ps at SS, on the 833 ps bound; hold met | release-2.0 |
-| port budgets; skew at port registers | the specification's per interface; within 5% of the period | met in both modes; 20.1 ps (limit 45.5 ps) | met in both modes; 20.1 ps (limit 41.7 ps) | release-2.0 |
-| clock-pin slew at TT; slew, capacitance, fanout | at most 60 ps; Liberty's and the SDC's limits | 42.5 ps; met at SS, TT and FF | the same | release-2.0 |
-| cells | about 48,000 (ceiling 96,000) | 55,224 after synthesis, 59,355 routed | the same database | release-2.0 |
-| lanes | 6 to 12, nearest 48,000 cells | 6 | 6 | trial synthesis of 771e1ce |
-| SLVT share | at most 25% of cells | 10.5% (6,229 of 59,355) | the same database | release-2.0 |
-| static IR drop (estimate) | at most 2.5% a rail | 1.27% (8.9 mV) | 1.36% (9.6 mV) | release-2.0 |
-| power at TT on the workload (estimate) | at most 100 mW at the 1.2 GHz grade (release 3.0's target) | 127.4 mW, 113.4 of it in the SRAMs (no target at this grade) | 135.2 mW, 120.0 of it in the SRAMs (above the target) | release-2.0 |
-| DRC, LVS, routing rules | no error beyond a stock block's; every pin on its net; signals on M2 to M7 | pass; four more seeded DRC draws passed (drc-seeds-2) | the same GDS | release-2.0 |
-| equivalence; gate simulation | proved; every bench run on both netlists | pass (scan_en at 0); pass at 909 ps | the same; pass at 833 ps | release-2.0 |
-| coverage; mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% of lines, 98.9% of branches; 96.7% (29 of 30), 85% (17 of 20) | the same | release-2.0 |
-| 64x64 unit period x lanes; select latency; window read | at most 5760; at most 5 cycles; 1 cycle | 704 x 6 = 4224; 4; 1 | the same | release-2.0 (goals) |
-| die outline; scan chains | 46,400 to 46,450 um2; eight, balanced, flushed | 46,441 um2, frozen; 1,085 to 1,086 flops each, shift simulation passes | the same | release-2.0 |
-| four-state check | no unknown control output after reset | passes | the same | release-2.0 |
-| Liberty views against flat timing of a test top | at most 5 ps more slack and 30 ps less, every interface | 78 timed pairs from -20.1 to -1.5 ps at SS, TT and FF (timed at 833 ps) | the same views | release-2.0 |
-| withdrawn macro | no instance of fakeram_256x64 | none in the kit copy, netlists, DEF or views | the same | release-2.0 |
+| Item | Target | 1.1 GHz grade (`gpmr`, 909 ps) | 1.2 GHz grade (`gpmr_1200`, 833 ps) |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS gpmr: 29 passed` | `SIGNOFF PASS gpmr_1200: 29 passed` |
+| power at TT on the workload (estimate) | at most 100 mW at 833 ps | 69.1 mW, 56.4 of it in the SRAMs | 71.6 mW, 57.7 of it in the SRAMs (release 2.0: 135.2 mW) |
+| setup, func, SS / TT / FF, 5% OCV | at least +10 ps at SS at 833 ps | +97.9 / +206.4 / +251.0 ps | +21.9 / +130.4 / +175.0 ps |
+| hold, func and shift, SS / TT / FF | at least +5 ps | +27.2 / +17.5 / +11.0 ps | the same |
+| macro clock-gate enables, setup at SS / hold at FF | no negative slack | timed at 833 ps | +187.6 / +105.0 ps at worst (edge-cost stores; runs release-3.0 and timing classes) |
+| `clk` tree at the tree stage: mean insertion, spread | at most 300 ps, at most 58 ps | 282.6 ps, 36.9 ps | the same database |
+| `ctl_clk` less `clk` in sign-off, SS / TT / FF | within 10 ps | +5.9 / +0.2 / -3.3 ps | the same |
+| macros' lead on the registers' mean, SS | 40 ps | 12.6 to 44.2 ps on the route stage's extracted wires (open, below) | the same |
+| port budgets; skew at port registers | the specification's per interface; within 5% of the period | met in both modes; 18.2 ps | met in both modes; 18.2 ps |
+| cells | about 48,000 (ceiling 96,000) | 56,172 after synthesis, 59,793 routed | the same database |
+| SLVT share | at most 25% of cells | 11.1% (6,634 of 59,793) | the same |
+| static IR drop (estimate) | at most 2.5% a rail | 0.78% | 0.85% |
+| DRC, LVS, routing rules | no error beyond a stock block's; signals on M2 to M7 | pass; four more seeded DRC draws (drc-seeds-3) | the same GDS |
+| equivalence; gate simulation | proved; every bench run on both netlists | pass | pass |
+| coverage; mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% of lines, 99.0% of branches; 96.7% (29 of 30), 85% (17 of 20) | the same |
+| 64x64 unit period x lanes; select latency; window read | at most 5760; at most 5 cycles; 1 cycle | 704 x 6 = 4224; 4; 1 | the same |
+| pin table and LEF outline and pins | equal to release 2.0's | 491 rows and 493 pins equal (`scripts/compare_views.py`) | the same views |
+| Liberty views against flat timing of a test top | at most 5 ps more slack and 30 ps less | 78 timed pairs from -19.1 to -0.7 ps (timed at 833 ps) | the same views |
 
-The view check prints 84 pairs. The six of them that belong to the scan outputs have no path in functional mode, so 78 pairs are timed (GPMR integration notes, View check). Each release's figures, release 2.0's own targets beside release 1.2's, and how to build each release from its commit are in the [GPMR release notes](doc/release-notes.rst).
+Lanes are six, nearest the planned 48,000 cells of the accepted 6 to 12 (trial synthesis of commit 771e1ce). The releases and their figures, and how to build releases 2.0, 1.2, 1.1 and 1.0 from their commits, are in the [GPMR release notes](doc/release-notes.rst).
 
 ## What is closed and what is open
 
-Release 2.0 (commit 0793ac8) is the released block. `make signoff` from a clean clone gave `SIGNOFF PASS` for both grades on one database, and the project's seven own checks passed (run release-2.0).
+Release 3.0 (commit 0c362aa) is the released block. `make signoff` from a clean clone gave `SIGNOFF PASS` for both grades on one database and GDS, and the project's seven own checks passed (run release-3.0). Each SRAM macro is clocked only on its access cycles through a clock gate in its wrapper, and the block draws 71.6 mW at TT on the workload at 833 ps against 135.2 mW for release 2.0 (run power-2, an estimate; a real SRAM's deselected clock energy is not zero, so silicon saves less). No sign-off item is open at either grade, and `signoff/pending` is empty.
 
-Release 3.0 is in progress and is not signed off yet. It gates each SRAM's clock by its access enable in its wrapper, to cut the block's power toward the 1.2 GHz grade's target of 100 mW, and a window read enables only the banks of the words its lanes use. Its figures will come with its release record.
+Open:
 
-Closed on release 2.0: every limit of the specification at both grades, and release 2.0's targets of setup (+20.6 ps at SS at 833 ps against the +10 ps aim) and hold (at least +11.0 ps in both modes at every corner), with release 1.1's clock-tree targets kept at 833 ps; one SDC per mode for both grades and the grades' own check, in CI and in `make signoff`; Liberty views that read no more slack than flat timing of a test top; the RTL of every unit at six lanes, frozen at commit 834ab0d for releases 1.0 to 2.0; the specification, interface description, design review table and integration notes; the reference model, the self-checking testbench and the project's own checks, each seen to reject a bad input (`make check-bad-inputs`).
-
-Open: no sign-off item is open on release 2.0 at either grade, and `signoff/pending` is empty. Every target of release 2.0 is met at both grades, from one database (GPMR release notes, Release 2.0). Release 2.0 draws 135.2 mW at TT at the 1.2 GHz grade (estimate), above the 100 mW target that release 3.0 aims at.
-
-Weaknesses found on the way and not settled: the clock gates take 26 to 52 ps by their load and were not re-sized, since the spread at the registers stayed within its target at 833 ps (44.1 ps at the tree stage); window banks 4 to 6 lead the registers by about 30 ps at SS against the 40 ps aim. Four mutants survive the bench (5, 92, 102 and 109), and all four stay listed survivors. Mutant 5 is rejected by the prefix accumulator's unit test. Each of the other three was applied to a copy of the RTL with a shadow register on the original enable, and all ten bench runs passed on it; the register that the mutant reloads differed on many cycles but never on a cycle where its reader samples it (run signoff-2). That no input sequence lets any of the three reach a port rests on reasoning about the readers' enables, not on a proof. `scan_en` is a balanced tree built at placement, eight buffers deep after the later repairs; sign-off holds it constant in both modes, so its transition is not timed. The SRAMs are black boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and the DRC deck samples 101 of 504 windows a draw. The views' checks are scalars, written at the largest transition that the views allow at a pin, and the resets' checks in the views are OpenSTA's, without derates (GPMR integration notes, View check). The view check runs at 833 ps alone; the views themselves do not depend on the period. The port buffers that the ECO adds are a repair of placement's `buffer_ports`, which skips the unloaded scan inputs; placement itself was left as it is so that the grade's database keeps its routing. The incremental detailed route of the ECO stage revisits the whole design in its first iterations.
+- The macros' 40 ps clock lead is not met for 12 of the 24 macros. A macro gate takes about 51 ps into its macro's pin at SS, against 45 ps for release 2.0's buffer, and the gates of window banks 4 to 6 and 12 to 14 stand 19 to 27 um from their pins, since the pin channels hold no rows. Four tree structures were tried (run cts-7). The best gives 10 to 41 ps at the tree stage and 12.6 to 44.2 ps on extracted wires, with window banks 4 and 6 at -2.9 and -2.5 ps at FF. Setup and hold are met at both grades with it.
+- The rank side's higher clock duty at small units (design review, P4) is not exercised by the workload, which holds only 64 x 64 units. By arithmetic it would add about 3 mW at 833 ps (run power-2).
+- Four mutants survive the bench (5, 92, 102 and 109). Mutant 5 is rejected by the prefix accumulator's unit test. For the other three, that no input sequence lets them reach a port rests on reasoning about the readers' enables (run signoff-2), not on a proof.
+- `scan_en` is a balanced tree of at most seven buffers, held constant by sign-off in both modes, so its transition is not timed. The SRAMs are black boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and each DRC draw samples 101 of 504 windows. The views' checks are scalars, the resets' checks in the views have no derates, and the view check runs at 833 ps only (GPMR integration notes, View check).
+- The register clock gates take 24 to 50 ps by their load and were not re-sized, since the spread at the registers stays within its target.
 
 ## Tools
 
@@ -53,7 +51,7 @@ The project needs the machine's `signoff` command, which is its sign-off tool. I
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-checks, the window-map and prefix-accumulator unit tests, the grades check, `signoff run signoff/gpmr.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/gpmr_1200.toml --only lock,design,bench` (the bench at 833 ps; coverage and mutants run at one grade, since the RTL and the bench are the same), the flow through placement at 833 ps, `signoff run --early` on the placed database at both grades, the floorplan, SLVT and withdrawn-macro checks, the four-state check and the scan shift simulation, and ends with a line of passed and failed steps. On a clean clone of commit 0793ac8 it printed `14 passed, 0 failed` in 14 minutes at seven threads, beside other runs.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-checks, the window-map and prefix-accumulator unit tests, the grades check, `signoff run signoff/gpmr.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/gpmr_1200.toml --only lock,design,bench` (the bench at 833 ps; coverage and mutants run at one grade, since the RTL and the bench are the same), the flow through placement at 833 ps, `signoff run --early` on the placed database at both grades, the floorplan, SLVT and withdrawn-macro checks, the four-state check and the scan shift simulation, and ends with a line of passed and failed steps. It also runs the reset macro-clock test (`make test-reset-clocks`).
 
 | Command | Result |
 |---|---|
