@@ -383,7 +383,7 @@ rank channel      x 171 to 238, y 1 to 101                ``split_eval`` at both
 
 The rank pipeline runs from the edge-cost stores through ``split_eval``, ``sort_net`` and ``split_rank`` to the result store, and from there through ``selector`` to the blender pins. The floorplan gives all of it one channel between the two edge-cost columns, with no macro between consecutive stages, so that the compare-exchange chains of the sort network route in the open and not around a column. The west column stands 14 um east of the window cluster and the east column against the core's east edge under the notch, which leaves a channel of 67 x 100 um. Less the stores, that is 6,280 um2 for 3,000 um2 of synthesized cells in ``split_eval``, ``sort_net``, ``split_rank`` and ``selector`` (48% before repair and the clock tree). The result and candidate stores sit at the south end of the channel, where the selector meets the blender pins below and the syntax pins reach it over the channel from the notch's south edge. The syntax pins stay on that edge alone, because the rank table in ``split_rank`` and the selector that take the syntax word lie below it, while the notch's west edge faces the accumulator. In the earlier plan the sort network had no contiguous area next to its source and its nets detoured above the west column, which cost 248 ps of setup at SS after routing (run signoff-2). The same global-route repair took the new plan from -41 ps to a met setup at SS, with the stores at the south end, against -81 ps with them at the north end under the notch (runs fp-south and fp-north).
 
-The floorplan places the macros, the pins and the blockages, and global placement places the standard cells, which do not all fit in the channel (F1 in the design review). The figures below are those of release 3.0's routed database, the working build of commit 7cfed74 through the route and ECO stages, whose sign-off is still running. They are counted on the final DEF, after the ECO and fill, with the unit classes of ``flow/unit_image.py``, and a cell counts as west of the column when its centre is. The arrangement is that of release 2.0's routed database (runs/units-2.png). ``split_rank`` lies west of the west column with 10,166 of its 10,298 cells, in the loader area south of the window cluster, where the insertion ranking and both rank pages take x 17 to 113 um. Only its held write stands beside the result store. The sort network is placed by part. Part A (337 of its 355 stage registers), the order A registers and the pair-cost stage stand west of the column, and part B (352 of 355) in the channel, so 4,960 of the sort network's 10,517 cells lie west. The 18 registers of part A in the channel belong to its first stage. The split evaluator's mode terms lie north of the column beside the accumulator, and its heads, totals and part-cost logic in the channel. The selector and the result and candidate stores stand at the south end of the channel, as planned.
+The floorplan places the macros, the pins and the blockages, and global placement places the standard cells, which do not all fit in the channel (F1 in the design review). The figures below are those of release 3.0's routed database, whose final DEF equals that of run release-3.0. They are counted on the final DEF, after the ECO and fill, with the unit classes of ``flow/unit_image.py``, and a cell counts as west of the column when its centre is. The arrangement (runs/units-3.png) is that of release 2.0 (runs/units-2.png). ``split_rank`` lies west of the west column with 10,166 of its 10,298 cells, in the loader area south of the window cluster, where the insertion ranking and both rank pages take x 17 to 113 um. Only its held write stands beside the result store. The sort network is placed by part. Part A (337 of its 355 stage registers), the order A registers and the pair-cost stage stand west of the column, and part B (352 of 355) in the channel, so 4,960 of the sort network's 10,517 cells lie west. The 18 registers of part A in the channel belong to its first stage. The split evaluator's mode terms lie north of the column beside the accumulator, and its heads, totals and part-cost logic in the channel. The selector and the result and candidate stores stand at the south end of the channel, as planned.
 
 The wire that crosses the west column is mainly part A's costs. The evaluator forms the eight part A costs in the channel, and the 168 bits of ``cost_a`` are registered on both sides of the column, so about 170 nets carry them across, into those registers or from them into the first stage of part A. Another 18 run from the first-stage registers of part A in the channel to its second stage. About 40 nets carry part B's two leading entries and their costs into the pair-cost stage, and 21 carry order A back to the result store's write data. The selection's rank lookup also crosses, because the mode read from the rank pages goes east to the result store's address. In all 449 nets have pins both in the rows west of the column and in the channel. Counted by the horizontal wire that spans the column's width, 263 cross over the column's macros on M6, 105 pass the 6.5 um gap between its two macros (53 on M4, 34 on M6 and 18 on M2), 5 pass south of it on M2 and 2 along its north edge on M4. The other 74 have no such wire and cross in several pieces, 41 of them over the macros on M6. In release 2.0's routed database (run release-2.0), where all of part A's stage registers stood west of the column, 447 nets crossed, 299 over the macros, 88 through the gap, 1 south of it, 3 along its north edge and 56 in pieces.
 
