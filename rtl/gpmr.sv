@@ -75,6 +75,9 @@ module gpmr
     rst_sync_n <= core_reset_delay;
   end
 
+  // The link outputs take both terms, so a port drops its handshake as soon as rst_n falls. Every
+  // register input and clock-gate enable takes the delayed reset alone, so a reset asserted at any
+  // time reaches the core's registers only on a clock edge.
   assign core_link_up = core_rst_async_n & rst_sync_n;
 
   // control reset
@@ -94,6 +97,7 @@ module gpmr
     ctl_rst_sync_n <= ctl_reset_delay;
   end
 
+  // as for the core: the port outputs take both terms, the inputs of csr the delayed reset alone
   assign ctl_link_up = ctl_rst_async_n & ctl_rst_sync_n;
 
   // page flags
@@ -153,7 +157,7 @@ module gpmr
     .scan_en    (scan_en),
     .hold       (halted),
     .in_data    ({ref_tlast, ref_tdata}),
-    .in_valid   (ref_tvalid & core_link_up),
+    .in_valid   (ref_tvalid & rst_sync_n),
     .in_ready   (ref_ready_q),
     .out_data   ({ref_beat_last, ref_beat_data}),
     .out_valid  (ref_beat_valid),
@@ -176,7 +180,7 @@ module gpmr
     .scan_en    (scan_en),
     .hold       (halted),
     .in_data    (cand_data),
-    .in_valid   (cand_valid & core_link_up),
+    .in_valid   (cand_valid & rst_sync_n),
     .in_ready   (cand_ready_q),
     .out_data   (cand_beat_data),
     .out_valid  (cand_beat_valid),
@@ -200,7 +204,7 @@ module gpmr
     .scan_en    (scan_en),
     .hold       (halted),
     .in_data    ({tmpl_last, tmpl_data}),
-    .in_valid   (tmpl_valid & core_link_up),
+    .in_valid   (tmpl_valid & rst_sync_n),
     .in_ready   (tmpl_ready_q),
     .out_data   ({tmpl_beat_last, tmpl_beat_data}),
     .out_valid  (tmpl_beat_valid),
@@ -227,22 +231,22 @@ module gpmr
     .rst_sync_n  (ctl_rst_sync_n),
     .scan_en     (scan_en),
     .awaddr      (csr_awaddr),
-    .awvalid     (csr_awvalid & ctl_link_up),
+    .awvalid     (csr_awvalid & ctl_rst_sync_n),
     .awready     (csr_awready_q),
     .wdata       (csr_wdata),
     .wstrb       (csr_wstrb),
-    .wvalid      (csr_wvalid & ctl_link_up),
+    .wvalid      (csr_wvalid & ctl_rst_sync_n),
     .wready      (csr_wready_q),
     .bresp       (csr_bresp),
     .bvalid      (csr_bvalid_q),
-    .bready      (csr_bready & ctl_link_up),
+    .bready      (csr_bready & ctl_rst_sync_n),
     .araddr      (csr_araddr),
-    .arvalid     (csr_arvalid & ctl_link_up),
+    .arvalid     (csr_arvalid & ctl_rst_sync_n),
     .arready     (csr_arready_q),
     .rdata       (csr_rdata),
     .rresp       (csr_rresp),
     .rvalid      (csr_rvalid_q),
-    .rready      (csr_rready & ctl_link_up),
+    .rready      (csr_rready & ctl_rst_sync_n),
     .status      (status),
     .error       (error),
     .units       (units),
@@ -498,7 +502,7 @@ module gpmr
     .rst_sync_n           (rst_sync_n),
     .scan_en              (scan_en),
     .syn_data             (syn_data),
-    .syn_valid            (syn_valid & core_link_up),
+    .syn_valid            (syn_valid & rst_sync_n),
     .syn_ready_q          (syn_ready_q),
     .result_full          (result_full),
     .unit_info            (unit_info),
@@ -536,7 +540,7 @@ module gpmr
   logic         blend_head_clk;
   logic         blend_tail_clk;
 
-  assign blend_pop = blend_valid & blend_ready;
+  assign blend_pop = blend_head_valid & blend_ready & rst_sync_n;
   assign blend_to_head = blend_load & (~blend_head_valid | (blend_pop & ~blend_tail_valid));
   assign blend_to_tail = blend_load & ~blend_to_head;
   assign blend_buffer_free = ~(blend_head_valid & blend_tail_valid);
@@ -565,7 +569,7 @@ module gpmr
   // This keeps blend_ready one gate from the enable.
   clock_gate u_gate_blend_head (
     .clk         (clk),
-    .enable      (~blend_head_valid | (blend_ready & core_link_up) | ~rst_sync_n),
+    .enable      (~blend_head_valid | (blend_ready & rst_sync_n) | ~rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (blend_head_clk)
   );
