@@ -43,7 +43,8 @@ check-bad-inputs:
 	rm -rf $(BAD_INPUTS)
 	mkdir -p $(BAD_INPUTS)/scan-swapped $(BAD_INPUTS)/scan-reordered $(BAD_INPUTS)/xcheck $(BAD_INPUTS)/withdrawn \
 	  $(BAD_INPUTS)/slvt $(BAD_INPUTS)/floorplan $(BAD_INPUTS)/prefix-accum $(BAD_INPUTS)/views-nominal \
-	  $(BAD_INPUTS)/views-corner $(BAD_INPUTS)/grades/signoff $(BAD_INPUTS)/window-read $(BAD_INPUTS)/reset-clocks
+	  $(BAD_INPUTS)/views-corner $(BAD_INPUTS)/grades/signoff $(BAD_INPUTS)/window-read $(BAD_INPUTS)/reset-clocks \
+	  $(BAD_INPUTS)/ctl-link
 
 # bad inputs
 	$(PYTHON) tests/bad_inputs/scan_chains.py $(SCAN_CHAINS) $(BAD_INPUTS)/scan-swapped/scan_chains.txt swapped
@@ -61,6 +62,10 @@ check-bad-inputs:
 	patch -d $(BAD_INPUTS)/window-read -p1 < tests/faults/window_read_all_words.patch
 	patch -d $(BAD_INPUTS)/prefix-accum -p1 < tests/bad_inputs/prefix_accum_missing_slot.patch
 	cp -r rtl $(BAD_INPUTS)/reset-clocks/
+	git ls-files -- Makefile mk flow rtl models design.json design_1200.json | tar -cf - -T - | tar -xf - -C $(BAD_INPUTS)/ctl-link
+	patch -d $(BAD_INPUTS)/ctl-link -p1 < tests/faults/ctl_link_inputs.patch
+	$(MAKE) -C $(BAD_INPUTS)/ctl-link synth KIT=$(abspath $(KIT)) OUT=$(abspath $(BAD_INPUTS))/ctl-link/flow \
+	  THREADS=$(THREADS) > $(BAD_INPUTS)/ctl-link/synth.log 2>&1 || { tail -20 $(BAD_INPUTS)/ctl-link/synth.log; exit 1; }
 	patch -d $(BAD_INPUTS)/reset-clocks -p1 < tests/faults/macro_clock_in_reset.patch
 	cp $(OUT)/views/$(DESIGN)_SS_nominal.lib $(BAD_INPUTS)/views-nominal/$(DESIGN)_SS.lib
 	cp $(OUT)/views/$(DESIGN)_FF.lib $(BAD_INPUTS)/views-corner/$(DESIGN)_SS.lib
@@ -80,6 +85,8 @@ check-bad-inputs:
 	  ^scan shift: macro clock g_window_bank\[3\]\.u_sram\.u_macro: [0-9]+ of [0-9]+ shift cycles clocked: FAIL$$)
 	$(call expect_failure,xcheck,scripts/xcheck_sim.sh $(BAD_INPUTS)/xcheck/$(DESIGN).v $(BAD_INPUTS)/xcheck/sim,\
 	  ^xcheck: cand_ready: .* unknown: FAIL$$)
+	$(call expect_failure,ctl-link,scripts/xcheck_sim.sh $(BAD_INPUTS)/ctl-link/flow/synth/$(DESIGN).v \
+	  $(BAD_INPUTS)/ctl-link/sim,^xcheck: ctrl_enable: [0-9]+ samples in the races, [1-9][0-9]* unknown: FAIL$$)
 	$(call expect_failure,withdrawn,scripts/check_withdrawn_macro.sh $(BAD_INPUTS)/withdrawn,^withdrawn macro: FAIL)
 	$(call expect_failure,slvt,$(OPENROAD) -db $(BAD_INPUTS)/slvt/$(DESIGN).odb scripts/check_slvt_share.tcl,\
 	  ^slvt share: FAIL)
@@ -108,8 +115,8 @@ check-bad-inputs:
 
 	@caught=$$(grep -c '^CAUGHT' $(BAD_INPUTS)/steps || true); \
 	missed=$$(grep -c '^MISSED' $(BAD_INPUTS)/steps || true); \
-	if [[ $$missed -ne 0 || $$caught -ne 13 ]]; then \
-	  echo "check-bad-inputs: FAIL, $$caught of 13 bad inputs rejected"; \
+	if [[ $$missed -ne 0 || $$caught -ne 14 ]]; then \
+	  echo "check-bad-inputs: FAIL, $$caught of 14 bad inputs rejected"; \
 	  exit 1; \
 	fi; \
 	echo "check-bad-inputs: PASS, every check rejected its bad input"

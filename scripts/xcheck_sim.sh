@@ -28,8 +28,11 @@ start=$(date +%s)
 python3 "$root/scripts/sim_cells.py" "$kit_models" "$out/cells.v" --flavour L --flavour SL \
   --skip "$root/models/ICGx1_ASAP7_75t_L.v" || fail "no cell models"
 
+# the flip-flops that the control reset race watches
+python3 "$root/scripts/xcheck_registers.py" "$netlist" "$out/xcheck_registers.svh" || fail "no register list"
+
 # compile
-iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb "$out/cells.v" "$root"/models/*.v "$netlist" \
+iverilog -g2012 -I "$out" -o "$out/xcheck.vvp" -s xcheck_tb "$out/cells.v" "$root"/models/*.v "$netlist" \
   "$root/tests/xcheck/xcheck_tb.sv" > "$out/compile.log" 2>&1 || {
   grep -i error "$out/compile.log" | head -20
   fail "iverilog failed, see $out/compile.log"

@@ -295,6 +295,113 @@ module xcheck_tb;
       traffic_error($sformatf("%0d blend beats after %0d cycles, %0d expected", blend_received, waited, count));
   endtask
 
+  // Control reset racing a CTRL write, while the first header of a run of units reaches the
+  // candidate intake. The control synchronizer's output is made unknown from 30 ps before the
+  // ctl_clk edge on which the write completes until 30 ps after it, when it reads 0. The delay
+  // flip-flop behind it samples that edge as a synchronizer stage and may resolve either way: it
+  // is held at the value that the race names for one ctl_clk cycle. The CTRL register, the only
+  // control-domain register that the core reads, must stay known through the units. Every
+  // core-domain flip-flop that was known before the race must stay known until 10 clk edges after
+  // the race edge, by when the control reset has reached every register of csr. The watch on the
+  // core ends there because, from about 18 clk cycles after a unit starts on an idle core, 46 of
+  // window_read's registers take unknown values for about six cycles in this four-state
+  // simulation, with or without a race, while the blend beats stay equal to the case set.
+  `include "xcheck_registers.svh"
+
+  localparam real RACE_WINDOW = 0.030;
+
+  logic                      race_watch = 1'b0;
+  logic                      ctrl_watch = 1'b0;
+  logic                      race_resolved = 1'b0;
+  logic [CORE_REGISTERS-1:0] core_known;
+  int                        ctrl_samples = 0;
+  int                        ctrl_unknowns = 0;
+  int                        core_samples = 0;
+  int                        core_unknowns = 0;
+  int                        core_known_count = 0;
+
+  always @(negedge clk) begin
+    int lost;
+    if (ctrl_watch) begin
+      ctrl_samples++;
+      if ($isunknown(ctrl_enable_q)) begin
+        ctrl_unknowns++;
+        if (reported < 20) begin
+          $display("xcheck: ctrl_enable is %b at %0.3f ns, core cycle %0d", ctrl_enable_q, $realtime, core_cycle);
+          reported++;
+        end
+      end
+    end
+    if (race_watch) begin
+      core_samples++;
+      lost = count_unknown(core_registers & core_known);
+      if (lost > 0) begin
+        core_unknowns++;
+        if (reported < 20) begin
+          $display("xcheck: core registers: %0d known before the race unknown at %0.3f ns, core cycle %0d",
+                   lost, $realtime, core_cycle);
+          reported++;
+        end
+      end
+    end
+  end
+
+  function automatic int count_unknown(input logic [CORE_REGISTERS-1:0] value);
+    int count;
+    count = 0;
+    for (int index = 0; index < CORE_REGISTERS; index++)
+      if ($isunknown(value[index]))
+        count++;
+    return count;
+  endfunction
+
+  task automatic control_reset_race(input int first, input int last, input logic resolved);
+    // the core is idle here: the known core registers, and the watches from here on
+    for (int index = 0; index < CORE_REGISTERS; index++)
+      core_known[index] = !$isunknown(core_registers[index]);
+    core_known_count = 0;
+    for (int index = 0; index < CORE_REGISTERS; index++)
+      core_known_count += core_known[index];
+    race_watch = 1'b1;
+    ctrl_watch = 1'b1;
+    // a CTRL write of ENABLE 0: the slave raises its readies on the next edge and takes the write
+    // on the one after, while the candidate link offers the units' first header from that edge on
+    @(posedge ctl_clk);
+    #(DRIVE_DELAY);
+    csr_awaddr = ADDRESS_CTRL;
+    csr_wdata = 32'h0;
+    csr_wstrb = 4'b0001;
+    csr_awvalid = 1'b1;
+    csr_wvalid = 1'b1;
+    @(posedge ctl_clk);
+    #(DRIVE_DELAY);
+    if (csr_awready !== 1'b1 || csr_wready !== 1'b1)
+      traffic_error("the CTRL write was not ready on the edge before the race");
+    blend_received = 0;
+    send_units(first, last);
+    #(2 * CORE_PERIOD - DRIVE_DELAY - RACE_WINDOW);
+    ctl_rst_n = 1'b0;
+    force `XCHECK_SYNCHRONIZER_NET = 1'bx;
+    @(posedge ctl_clk);
+    #(RACE_WINDOW);
+    release `XCHECK_SYNCHRONIZER_NET;
+    race_resolved = resolved ^ DELAY_INVERTED;
+    force `XCHECK_DELAY_NET = race_resolved;
+    csr_awvalid = 1'b0;
+    csr_wvalid = 1'b0;
+    @(posedge ctl_clk);
+    #(RACE_WINDOW);
+    release `XCHECK_DELAY_NET;
+    repeat (8) @(posedge clk);
+    race_watch = 1'b0;
+    repeat (4) @(posedge ctl_clk);
+    #(CORE_PERIOD / 4);
+    ctl_rst_n = 1'b1;
+    wait_blend(last - first + 1);
+    repeat (20) @(posedge clk);
+    ctrl_watch = 1'b0;
+  endtask
+
   // AXI4-Lite, one access at a time
   task automatic csr_write(input logic [7:0] address, input logic [31:0] data, input logic [1:0] response);
     int waited;
@@ -359,8 +466,8 @@ module xcheck_tb;
     $readmemh({cases_dir, "/syn.hex"}, syn_mem);
     $readmemh({cases_dir, "/blend.hex"}, blend_mem);
     $readmemh({cases_dir, "/units.hex"}, unit_mem);
-    if ($isunknown(unit_mem[3]) || $isunknown(blend_mem[3]))
-      traffic_error($sformatf("%s holds fewer than four units", cases_dir));
+    if ($isunknown(unit_mem[11]) || $isunknown(blend_mem[11]))
+      traffic_error($sformatf("%s holds fewer than twelve units", cases_dir));
 
     // power-on: both resets, then idle
     repeat (16) @(posedge clk);
@@ -412,6 +519,10 @@ module xcheck_tb;
     wait_blend(1);
     repeat (100) @(posedge clk);
 
+    // control reset racing a CTRL write, the delay flip-flop resolving either way
+    control_reset_race(4, 7, 1'b1);
+    control_reset_race(8, 11, 1'b0);
+
     if (cand_next != cand_last || ref_next != ref_last || tmpl_next != tmpl_last_beat || syn_next != syn_last)
       traffic_error("beats left unaccepted");
     $display("xcheck: %0d core cycles, %0d blend beats, %0d of them equal to the case set", core_cycle,
@@ -427,6 +538,22 @@ module xcheck_tb;
         $display("xcheck: %s: %0d samples, %0d unknown: FAIL", output_name(index), samples[index], unknowns[index]);
         failed++;
       end
+    end
+    if (ctrl_unknowns == 0 && ctrl_samples > 0) begin
+      $display("xcheck: ctrl_enable: %0d samples in the races, none unknown: PASS", ctrl_samples);
+      passed++;
+    end else begin
+      $display("xcheck: ctrl_enable: %0d samples in the races, %0d unknown: FAIL", ctrl_samples, ctrl_unknowns);
+      failed++;
+    end
+    if (core_unknowns == 0 && core_samples > 0 && core_known_count > 0) begin
+      $display("xcheck: core registers: %0d of %0d known before the second race, %0d samples in the races, none unknown: PASS",
+               core_known_count, CORE_REGISTERS, core_samples);
+      passed++;
+    end else begin
+      $display("xcheck: core registers: %0d of %0d known before the second race, %0d samples in the races, %0d unknown: FAIL",
+               core_known_count, CORE_REGISTERS, core_samples, core_unknowns);
+      failed++;
     end
     if (traffic_errors == 0) begin
       $display("xcheck: traffic: PASS");
