@@ -95,8 +95,8 @@ The plan was reviewed twice against the requirements, each time by reading alone
    * - S3
      - ``ctl_rst_n`` asserted just before a ``ctl_clk`` edge reaches the data and clock-gate enables of the ``csr`` registers asynchronously, and a unit starting then samples a configuration that was never written.
      - medium
-     - The synchronizer's output passes through two flip-flops without asynchronous reset before it is used as a register reset or clock-gate enable. Ports open only when both are released.
-     - bench ctl_reset run, crossings check of the sign-off command
+     - The synchronizer's output passes through two flip-flops without asynchronous reset before it is used as a register reset or clock-gate enable, and the port valids and readies enter ``csr`` and the core qualified by that delayed reset alone. The synchronizer's output gates only the port outputs. Ports open only when both are released.
+     - four-state check (``make xcheck``): a control reset racing a CTRL write while a header reaches the candidate intake, with the delay flip-flop resolving either way, which ``make check-bad-inputs`` sees fail on tests/faults/ctl_link_inputs.patch; bench ctl_reset run; crossings check of the sign-off command
    * - S4
      - Address registers in front of the clocked macros add one cycle to the window read (two in all) and two to the selection (six in all).
      - high

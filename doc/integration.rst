@@ -95,7 +95,7 @@ candidate store  +198.6 ps       +141.3 ps
 
 ``scan_en`` must be held static at 0 in functional mode, as before, because sign-off times it as a constant in both modes. When high it now also opens every macro's gate.
 
-A core reset stops the macros' clocks only through the registers that form each enable. A macro can therefore still be clocked on the first three ``clk`` edges after ``rst_n`` falls, by work already inside the block, and on no later edge until the first access after the release (GPMR specification, Clocks, resets and modes). No port accepts a transfer in that time. ``make test-reset-clocks`` checks this in the testbench's core-reset runs, on the RTL.
+A core reset stops the macros' clocks only through the registers that form each enable. A macro can therefore still be clocked on the first three ``clk`` edges after ``rst_n`` falls, by work already inside the block, and on no later edge until the first access after the release (GPMR specification, Clocks, resets and modes). No port completes a transfer in that time. ``make test-reset-clocks`` checks this in the testbench's core-reset runs, on the RTL.
 
 Resets
 ------
@@ -114,9 +114,9 @@ blend link                      blender
 
 Every link then restarts at a unit boundary. ``ctl_rst_n`` must also reset the AXI4-Lite master, since a transaction in flight is abandoned by both sides. Each reset may be asserted at any time, and either may be asserted alone.
 
-Every ready and valid output of the block falls as soon as its reset is asserted. After ``rst_n`` is released, the link readies rise on the fourth ``clk`` edge, two edges for the synchronizer and two for the delay flip-flops that drive the synchronous resets. The control domain likewise waits four ``ctl_clk`` edges after ``ctl_rst_n`` is released before it accepts an AXI4-Lite transaction. Both resets reach their synchronizers within one core period of the port (909 ps, or 833 ps at the 1.2 GHz grade), and they have no hold requirement.
+Every ready and valid output of the block falls as soon as its reset is asserted, and the registers behind them take the reset only on a clock edge (GPMR specification, Clocks, resets and modes). A reset of any length, even shorter than a clock period, has its full effect. A read of STATUS, ERROR or UNITS accepted after edge 3 of a core reset returns 0. After ``rst_n`` is released, the link readies rise on the fourth ``clk`` edge, two edges for the synchronizer and two for the delay flip-flops that drive the synchronous resets. The control domain is out of reset on the fourth ``ctl_clk`` edge after ``ctl_rst_n`` is released, so a transaction offered from the release is accepted on the sixth. Both resets reach their synchronizers within one core period of the port (909 ps, or 833 ps at the 1.2 GHz grade), and they have no hold requirement.
 
-A framing error on any link (GPMR specification, Errors) halts the block until the next core reset. Every ready output falls and stays low, and no new blend beat is started, while a beat already in the blend buffer is still offered. The ERROR register tells which link broke the framing. The decoder recovers by asserting ``rst_n``, which restarts the block and every link partner at a unit boundary.
+A framing error on any link (GPMR specification, Errors) halts the block until the next core reset. Every link ready falls and stays low, while the AXI4-Lite port keeps answering. No blend beat is loaded from the second ``clk`` edge after the block takes the bad beat from its skid buffer, so a syntax word still in the selector then gets none, and no link accepts a transfer from the third edge. A beat already in the blend buffer is still offered. The ERROR register tells which link broke the framing. The decoder recovers by asserting ``rst_n``, which restarts the block and every link partner at a unit boundary.
 
 Port budgets
 ------------

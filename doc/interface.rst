@@ -135,19 +135,19 @@ Bits    Field      Meaning
 Registers
 ---------
 
-The AXI4-Lite port is 32 bits wide with byte addresses. Reads and writes of an address outside the map, or not a multiple of four, answer SLVERR and read as zero. A write to a read-only register answers SLVERR and changes nothing. Write strobes other than bit 0 are ignored.
+The AXI4-Lite port is 32 bits wide with byte addresses. Reads and writes of an address outside the map, or not a multiple of four, answer SLVERR and read as zero. A write to a read-only register answers SLVERR and changes nothing. Write strobes other than bit 0 are ignored, and a write with ``csr_wstrb[0]`` low changes no register. Bits that no field names read as zero. The slave raises ``csr_awready`` and ``csr_wready`` together on the ``ctl_clk`` edge after it sees both valids, and ``csr_arready`` on the edge after ``csr_arvalid``.
 
 ======= ======== ====== ======================================================================
 Address Name     Access Fields
 ======= ======== ====== ======================================================================
 0x00    ID       RO     [31:16] 0x4750, [15:8] version 0x01, [7:0] LANES
 0x04    CTRL     RW     [0] ENABLE, reset 1: the candidate intake accepts a new header only while it is 1
-0x08    STATUS   RO     [0] HALTED, [1] BUSY (a unit is in flight), [4:2] number of units in flight
+0x08    STATUS   RO     [0] HALTED, [1] BUSY (a unit is in flight), [4:2] number of units in flight, each from the candidate intake's accept of its header to the load of its blend beat
 0x0C    ERROR    RO     sticky, cleared by the core reset: [0] candidate framing, [1] reference framing, [2] template framing, [3] syntax sequence, [4] syntax index
 0x10    UNITS    RO     blend beats loaded since the core reset, modulo 2^32
 ======= ======== ====== ======================================================================
 
-CTRL is in the control domain and is reset by ``ctl_rst_n``. STATUS, ERROR and UNITS are core-domain registers read as levels and reset by ``rst_n``.
+CTRL is in the control domain and is reset by ``ctl_rst_n``. STATUS, ERROR and UNITS are core-domain registers read as levels and reset by ``rst_n``. A read returns them as they stood before the ``ctl_clk`` edge on which it is accepted.
 
 Requests that meet
 ------------------
@@ -157,8 +157,9 @@ Requests                                              Outcome
 ===================================================== ===========================================================================================
 selector and Rank stage on the result store           The selector reads in the cycle after it accepts a word, and the Rank stage's write waits one cycle. No entry is lost and the ranking is unchanged.
 selector and candidate intake on the candidate store  The selector reads in the second and third cycles after it accepts a word. Intake writes wait, and ``cand_ready`` falls if the skid buffer fills.
-AXI4-Lite write and read of one register              Write and read channels are served in the same cycle. A read accepted in the cycle in which a write to the same register is accepted returns the value before the write.
+AXI4-Lite write and read of one register              Write and read channels are served in the same cycle. A read accepted in the cycle in which a write to the same register is accepted returns the value before the write. A read accepted on a later edge returns the new value, whether or not the write's response has been taken.
 AXI4-Lite write address before write data             The slave accepts AW and W together, so each waits for the other. ``csr_awready`` and ``csr_wready`` are high together.
+CTRL write and a header                               A write accepted on a ``ctl_clk`` edge applies to every header that the candidate intake takes on a later ``clk`` edge. The intake takes a header on the edge after the port accepts it when it is free, and the port's skid buffer still takes two beats while ENABLE is 0.
 syntax word against an unfinished unit                ``syn_ready`` stays low until the unit's result and rank pages are full. The word waits at the port.
 syntax word with a wrong sequence number or index     The word is accepted, the ERROR bit is set and the block halts.
 reference or template beats before their header       They wait in the skid buffer, and the ready falls once it is full.

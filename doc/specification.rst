@@ -300,30 +300,30 @@ At the 1.2 GHz grade the period is 76 ps shorter and the slack of the plan is ab
 Unit latency figures
 ~~~~~~~~~~~~~~~~~~~~
 
-The latency of a unit through an idle block is fixed, and the testbench derives the window read from it. The table counts edges from the one on which the unit's last input beat (candidate, reference or template) is accepted, for a unit with both edges whose syntax word is offered from the start and whose blend buffer is empty. T is the Cost stage walk, 32 (ceil(W / LANES) + ceil(H / LANES)) cycles, and R is the window read, one cycle. The figures were measured at six and eight lanes.
+The latency of a unit through an idle block is fixed, and the testbench derives the window read from it. The table counts edges from the one on which the unit's last input beat (candidate, reference or template) is accepted, for any unit with at least one present edge whose syntax word is offered from the start and whose blend buffer is empty. T is the Cost stage walk, 32 (ceil(W / LANES) + ceil(H / LANES)) cycles taken over the unit's present edges. R is the window read, one cycle at every lane count. P is the template prefetch ahead of a group's first window read, 4 TEMPLATE_WORDS cycles, where TEMPLATE_WORDS is 2 at six and twelve lanes and 1 at eight. G is the number of positions in the last lane group of the last present edge (the left edge when it is present), N - LANES (ceil(N / LANES) - 1) for an edge of N positions, which the edge-cost write-out writes one word a cycle (Cost stage order). A unit with one edge follows the same rows with T and G taken from that edge.
 
 ============================================================== ==================
 Event                                                          Edge
 ============================================================== ==================
 last input beat accepted                                       0
 window half and template page full, slot complete              3
-first window read sampled by the banks                         12
-last window read sampled by the banks                          11 + T
-its samples in the lane input registers                        11 + T + R
-its differences in the lane output registers                   16 + T + R
-edge-cost page full                                            25 + T + R
-syntax word accepted                                           103 + T + R
-blend buffer loaded, ``blend_valid`` high from this edge on    107 + T + R
+first window read sampled by the banks                         8 + P
+last window read sampled by the banks                          7 + P + T
+its samples in the lane input registers                        7 + P + T + R
+its differences in the lane output registers                   12 + P + T + R
+edge-cost page full                                            13 + P + T + R + G
+syntax word accepted                                           91 + P + T + R + G
+blend buffer loaded, ``blend_valid`` high from this edge on    95 + P + T + R + G
 ============================================================== ==================
 
-A 64 x 64 unit therefore takes 620 cycles at eight lanes and 812 at six. Back to back, the Cost stage starts a unit's first read on the edge after the previous unit's last read, so the sustained period of 64 x 64 units is T, which is 704 cycles at six lanes against the budget of 960.
+A unit with no edge has its syntax word accepted on edge 124 and its blend buffer loaded on edge 128 after its last candidate beat. A 64 x 64 unit's blend buffer is loaded on edge 620 at eight lanes, 812 at six and 492 at twelve. Back to back, the Cost stage starts a unit's first read on the edge after the previous unit's last read, so the sustained period of 64 x 64 units is the larger of T and 401 cycles, which the reference link's 400 beats of eight candidates and one cycle to start a unit set: 704 cycles at six lanes against the budget of 960, 512 at eight and 401 at twelve.
 
 The macros' clock gates change no cycle figure: the window read stays one cycle, selection four cycles, and a 64 x 64 unit 704 cycles at six lanes. The testbench's goals on FIGURE window_read_cycles, select_cycles and unit64_cycles hold them.
 
 Errors
 ------
 
-The links are framed. A beat that breaks the framing sets a sticky error flag (ERROR register) and halts the block: every ready output falls and stays low, and no new blend beat is started until ``rst_n``, which also restarts every link partner at a unit boundary. A beat already in the blend buffer is still offered. The framing rules are:
+The links are framed. A beat that breaks the framing sets a sticky error flag (ERROR register) and halts the block until ``rst_n``, which also restarts every link partner at a unit boundary. Every link ready (``cand_ready``, ``ref_tready``, ``tmpl_ready``, ``syn_ready``) falls and stays low, while the AXI4-Lite port keeps answering. No blend beat is loaded from the second ``clk`` edge after the block takes the bad beat from its skid buffer, so a syntax word still in the selector then gets none, and no link accepts a transfer from the third edge. A beat already in the blend buffer is still offered. The framing rules are:
 
 * candidate link: a header where a candidate beat is due or a candidate beat where a header is due, a reserved bit that is set, a count outside 2 to 8, or a header sequence number that is not the previous header's plus one modulo 16 (the first header after reset may carry any number),
 * reference link: ``ref_tlast`` high on any beat but the last one of a candidate's reference, or low on that beat,
@@ -345,7 +345,7 @@ The two speed grades are the same silicon: one routed database and one GDS, clos
 
 ``ctl_clk`` is divided 2:1 from the core clock at the clock generator, with its rising edges on every other rising edge of ``clk``. Paths between the two clocks are ordinary synchronous paths. Each clock has a tree of its own. The core tree starts at a root buffer beside the ``clk`` pin, runs to a buffer at the centre of its sinks and through two four-way levels of equal depth on M6 and M7 to the region drivers (71 in release 2.0's tree, 68 in release 3.0's) and to the macro leaves. Each macro's clock gate stands beside the macro's clock pin where release 2.0 had a buffer, and the gates whose macros share a trunk leaf hang on a macro leaf buffer of their own, fed from the level above and placed at their centre (ten in release 3.0's tree). A region holds at most 24 clock gates and free registers within 60 um, and its driver drives them itself; every clock gate with more than 20 registers or a spread over 30 um is cloned. The trunk's last level and the region drivers are sized to balance the branches. The macro leaves are sized on the mean lead of their macros and then each macro's gate among ICGx4 and ICGx5, LVT or SLVT, to give the macro its lead, with delay buffers ahead of a gate that is still early at its slowest size, and no later sizing or threshold-voltage swap touches either. A gate takes about 51 ps into its macro's pin at SS against 45 ps for release 2.0's buffer, and the gates of window banks 4 to 6 and 12 to 14 stand 19 to 27 um from their pins, since the pin channels hold no rows. At the tree stage of release 3.0 (run cts-7) the macros lead the registers' mean by 10 to 41 ps at SS: 37 to 41 ps for 12 macros, 21 to 28 ps for window banks 0 to 3, 7, 10 and 11 and the template stores, and 10 to 14 ps for window banks 4 to 6. The DC variants need 70 to 87 ps of enable setup and an RVT gate takes 88 to 110 ps into a macro clock pin, so neither is used. Before the tree exists, placement gives each macro gate's clock pin a latency of -88 ps (the 40 ps lead and the gate's 48 ps) and each macro's clock pin -40 ps, so that the enable cones are timed on their real capture edge. At 833 ps this leaves an enable cone of about 670 ps, against about 711 ps to ``ce_in`` without a gate. The control clock runs from a root beside its own pin through a buffer of the same cell beside each core trunk buffer on its way, so that both trees follow each other across corners, and its short line of buffers is trimmed by size at the tree stage and again on extracted wires. As built for release 3.0 at 833 ps (runs cts-7 and release-3.0) the core tree's mean insertion is 283 ps at SS at the tree stage, 269 ps on extracted wires and 249 ps in sign-off, with a spread of 37 ps at the registers at the tree stage, and the control tree ends within 6 ps of it at SS, TT and FF in sign-off; release 2.0's tree gave 284 ps, 271 ps and 249 ps with a spread of 44 ps. On the route stage's extracted wires the macros lead by 12.6 to 44.2 ps at SS and by -2.9 to 25.9 ps at FF, against a target of 40 ps at SS (release 2.0: 29.3 to 48.4 ps at SS). Hold at the macro pins is met at every corner (run release-3.0). Counters and sticky flags live in the core domain and ``csr`` reads them as levels. The only command, CTRL.ENABLE, is a level that the candidate intake samples when it accepts a header.
 
-Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. The synchronizer's output passes through two further flip-flops without asynchronous reset, and that delayed reset (``rst_sync_n``) is the synchronous reset of every other register and forces the clock gate of every register bank open, so a reset asserted at any time reaches them only on a clock edge. It is not part of any macro gate's enable. Every ready and valid output is the AND of its register with both the synchronizer's asynchronously asserted output and the delayed reset, so it falls as soon as a reset is asserted and rises only after both are released. The synchronizer flip-flops are not in the scan chains.
+Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. The synchronizer's output passes through two further flip-flops without asynchronous reset, and that delayed reset (``rst_sync_n``) is the synchronous reset of every other register and forces the clock gate of every register bank open. It is not part of any macro gate's enable. Every ready and valid output is the AND of its register with both the synchronizer's asynchronously asserted output and the delayed reset, so it falls as soon as a reset is asserted and rises only after both are released. The synchronizer's output reaches nothing else but the delay flip-flop: the valid and ready inputs enter the skid buffers, the selector, the blend buffer and ``csr`` qualified by the delayed reset alone, so a reset asserted at any time reaches every register and clock-gate enable only on a clock edge. Between the fall and edge 3 (below) a unit can therefore still take a transfer that its port no longer shows, and the reset discards it. In ``csr`` such a transfer can be a CTRL write, and ENABLE then holds the written value until the reset returns it to 1. The synchronizer flip-flops are not in the scan chains.
 
 * A core reset alone empties every page, stage and queue, clears the error flags and the unit counter, and leaves the CTRL register as it was. The link partners are reset with it.
 * A control reset alone returns CTRL to its reset value and abandons any AXI4-Lite transaction in flight, while the core goes on. A unit in flight is not disturbed, because the core samples CTRL only when it accepts a header.
@@ -355,14 +355,14 @@ The macros' clock gates take no reset term. The asynchronous reset on an ICG ena
 =========== ================================================================================================================================================================================
 Edge        Core after ``rst_n`` falls
 =========== ================================================================================================================================================================================
-the fall    the synchronizer's output falls at once, so every core ready and valid output is low and neither a skid buffer nor the selector takes a transfer from here on
+the fall    the synchronizer's output falls at once, so every core ready and valid output is low and no port completes a transfer from here on; up to edge 2 the skid buffers, the selector and the blend buffer still see their ports' valids and ``blend_ready``
 1           the delay flip-flop takes the reset, every other register loads its next state, and a macro is clocked by any access decoded at the previous edge
 2           ``rst_sync_n`` falls, the other registers still load their next state because they sample ``rst_sync_n`` before it falls, and a macro is clocked by any access decoded at edge 1
 3           the register banks' gates are open and every register takes its reset value, and a macro is clocked by any access decoded at edge 2
 4 and later every ``ce`` is low and no macro is clocked
 =========== ================================================================================================================================================================================
 
-A macro can therefore be clocked on edges 1, 2 and 3 and on no later edge of the reset. The accesses on those edges come from work already inside the block, such as a window read of the walk, a beat still in a skid buffer, an edge-cost write or read, a result write or a selection begun before the fall, and none from a transfer, because no port accepts one from the fall on. From edge 3 every page flag is clear, so no macro is clocked again until the first access after the release, and that access follows a transfer accepted after the release. A control reset alone resets none of the registers that form a macro's ``ce``.
+A macro can therefore be clocked on edges 1, 2 and 3 and on no later edge of the reset. The accesses on those edges come from work inside the block, such as a window read of the walk, a beat in a skid buffer, an edge-cost write or read, a result write or a selection, begun before the fall or from a transfer that a unit took after it without its port showing it. From edge 3 every page flag is clear, so no macro is clocked again until the first access after the release, and that access follows a transfer accepted after the release. A control reset alone resets none of the registers that form a macro's ``ce``.
 
 In ``func`` the core and control clocks run and ``scan_en`` is 0. In ``shift`` both clock ports carry the tester's 100 MHz clock and ``scan_en`` is 1. Full scan runs on eight chains, ``scan_in[i]`` to ``scan_out[i]``, with a lockup latch where a chain passes between the two clock trees. Every register bank has a clock gate whose test enable is ``scan_en``, and so has every macro, which is then clocked on every shift cycle. The macros are outside the chains, and their contents are not kept through shift. The chains are first stitched by location at placement and stitched again at the clock-tree stage, region by region and gate by gate of the core tree, so that few shift paths cross between branches of the tree that part near its root and need a hold buffer. Each chain ends on an AND gate with ``scan_en``, so that ``scan_out`` is 0 in ``func``, and then on the port's buffer. ``scan_en`` reaches the flops through a balanced tree of at most 24 loads a net, built at placement with two levels of buffers below its port buffer.
 
