@@ -72,3 +72,4 @@ eco-11,5c1ab88,ECO at 833 ps (152 SLVT swaps; no unbuffered input),0.0,0.0,0.0,,
 signoff-12,ab5ba41 (flow of 7cfed74),sign-off of both grades with --record (SIGNOFF PASS at both),21.9,0.0,11.0,0,0,
 release-3.0,0c362aa from a clean clone,make signoff at both grades (SIGNOFF PASS twice; route restarted after an out-of-memory kill),21.9,0.0,11.0,0,0,21652.3
 drc-seeds-3,the flow of 0c362aa (release 3.0's database),drc check on four more seeds (all passed),,,,,0,
+xcheck-race-1,8226ca2,four-state check with the control reset race on the netlists of de16f53 (8 failed) and eeadaf4 (16 passed),,,,,,
