@@ -275,8 +275,36 @@ if {$setup_misses || $electrical || $hold_misses || $control_off || [llength $un
   }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  set short_hold [lmap path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                                  -slack_max $hold_target] {$path_end pin}]
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 10 -verbose
+
+  # The repairer can lift a short path by loading its launch flop with a hold buffer on another
+  # branch, which only the estimated wire to that buffer pays for: run eco-12 left a path at
+  # +4.7 ps in sign-off that it had read at +11.0. An endpoint below the hold target whose path
+  # gained no cell of its own gets a delay cell at its pin.
+  set index 0
+  foreach pin $short_hold {
+    set path_end [lindex [sta::find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+    set own 0
+    foreach path_pin [[$path_end path] pins] {
+      if {![$path_pin is_top_level_port]
+          && ![dict exists $masters [[sta::sta_to_db_inst [$path_pin instance]] getName]]} {
+        set own 1
+      }
+    }
+    set setup [[lindex [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] 0] slack]
+    if {$own || $setup < $endpoint_hold_setup} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set location [lmap coordinate [$inst getLocation] {expr {$coordinate / double([$block getDbUnitsPerMicron])}}]
+    insert_buffer -load_pins [get_full_name $pin] -buffer_cell $endpoint_hold_cell -buffer_name eco_hold_$index \
+      -net_name eco_hold_net_$index -location $location
+    puts [format "eco: delay cell at %s, %.1f ps of setup" [get_full_name $pin] [expr {$setup * 1e12}]]
+    incr index
+  }
   set_dont_use [get_lib_cells $hold_cells]
 
   # legalize new and resized cells only

@@ -73,3 +73,9 @@ signoff-12,ab5ba41 (flow of 7cfed74),sign-off of both grades with --record (SIGN
 release-3.0,0c362aa from a clean clone,make signoff at both grades (SIGNOFF PASS twice; route restarted after an out-of-memory kill),21.9,0.0,11.0,0,0,21652.3
 drc-seeds-3,the flow of 0c362aa (release 3.0's database),drc check on four more seeds (all passed),,,,,0,
 xcheck-race-1,8226ca2,four-state check with the control reset race on the netlists of de16f53 (8 failed) and eeadaf4 (16 passed),,,,,,
+place-9,eeadaf4,placement at 833 ps of the RTL with the delayed-reset input qualification,0.0,0.0,9.2,,,21223.5
+cts-12,eeadaf4,tree as in cts-11 (register mean 289.9 ps; spread 40.3 ps; leads 24.6 to 44.2 ps on extracted wires after route),0.0,0.0,0.0,,,21556.2
+route-6,eeadaf4,global and detailed route at 833 ps (macro enables +165.2 ps),0.0,0.0,0.0,0,0,21580.3
+eco-12,eeadaf4,ECO at 833 ps (158 SLVT swaps; 108 hold buffers; one path left at +4.7 ps hold at FF),0.0,0.0,0.0,,0,21591.3
+signoff-13,45b060d (flow of eeadaf4),sign-off of both grades with --record on eco-12 (SIGNOFF PASS at both; hold +4.7 ps at FF against the +5 ps aim),20.4,0.0,4.7,0,0,
+eco-13,(flow/eco.tcl with endpoint delay cells),ECO at 833 ps (158 SLVT swaps; 108 hold buffers and 2 endpoint delay cells; hold +11.0 ps at worst on extracted wires),0.0,0.0,0.0,,0,21591.4

@@ -7,6 +7,11 @@ set setup_margin 20
 set eco_hold_margin 11
 set hold_target 6
 
+# the delay cell for an endpoint that the hold repair lifted only by load, and the setup at SS
+# that such an endpoint must keep (s)
+set endpoint_hold_cell HB1xp67_ASAP7_75t_L
+set endpoint_hold_setup 100e-12
+
 # threshold-voltage swap rounds, the failing paths read in each, and their setup margin
 set vt_swap_rounds 6
 set vt_swap_paths 2000
