@@ -78,4 +78,5 @@ cts-12,eeadaf4,tree as in cts-11 (register mean 289.9 ps; spread 40.3 ps; leads 
 route-6,eeadaf4,global and detailed route at 833 ps (macro enables +165.2 ps),0.0,0.0,0.0,0,0,21580.3
 eco-12,eeadaf4,ECO at 833 ps (158 SLVT swaps; 108 hold buffers; one path left at +4.7 ps hold at FF),0.0,0.0,0.0,,0,21591.3
 signoff-13,45b060d (flow of eeadaf4),sign-off of both grades with --record on eco-12 (SIGNOFF PASS at both; hold +4.7 ps at FF against the +5 ps aim),20.4,0.0,4.7,0,0,
-eco-13,(flow/eco.tcl with endpoint delay cells),ECO at 833 ps (158 SLVT swaps; 108 hold buffers and 2 endpoint delay cells; hold +11.0 ps at worst on extracted wires),0.0,0.0,0.0,,0,21591.4
+eco-13,062da5b,ECO at 833 ps (158 SLVT swaps; 108 hold buffers and 2 endpoint delay cells; hold +11.0 ps at worst on extracted wires),0.0,0.0,0.0,,0,21591.4
+signoff-14,062da5b (flow of 062da5b),sign-off of both grades with --record on eco-13 (SIGNOFF PASS at both; hold +10.4 ps at FF),20.4,0.0,10.4,0,0,
