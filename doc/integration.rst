@@ -3,7 +3,7 @@ GPMR integration notes
 
 The decoder carries two ``gpmr`` blocks, one in each inter pipeline. Each is one flat, L-shaped block on ASAP7 with 24 SRAM macros, hardened once and placed twice. It comes in two speed grades from one database, one GDS and one set of views: 1.1 GHz (level ``gpmr``, ``clk`` at 909 ps) and 1.2 GHz (level ``gpmr_1200``, ``clk`` at 833 ps). The decoder picks the grade by its clocks and the constraints it reads; nothing in the hand-off but the SDC views differs. The ports and link formats are in the interface description (GPMR interface), and the function and timing in the GPMR specification.
 
-Figures below name the run they come from. Release 3.0 is commit 0c362aa, built from a clean clone by run release-3.0, which gives SIGNOFF PASS at both grades on the same database with the project's own checks passing, the view check among them. It clocks each SRAM macro through a clock gate (see Gated macro clocks), and its database was built again at 833 ps from synthesis on. Release 2.0 (commit 0793ac8, run release-2.0) is given where a comparison helps.
+Figures below name the run they come from. Release 3.1 is the block described here, built by run release-3.1, which gives SIGNOFF PASS at both grades on the same database with the project's own checks passing, the view check among them. Its resets reach every register and clock-gate enable only on a clock edge (see Resets), and its database was built again at 833 ps from synthesis on. Since release 3.0 each SRAM macro is clocked through a clock gate (see Gated macro clocks). Release 3.0 (commit 0c362aa, run release-3.0) and release 2.0 (commit 0793ac8, run release-2.0) are given where a comparison helps.
 
 Views
 -----
@@ -49,20 +49,20 @@ Clocks
 Each clock has its own tree inside the block. The top level balances its registers at the block's boundary to the block's insertion delay, which the Liberty views give as the clock-tree path of each clock pin. OpenROAD's tree builder balances a macro to the latest of these figures.
 
 ======== ======= ============================ ============================ ======================== =============================
-Clock    Corner  Mean at registers (cts-11    Mean at registers (ECO of    Liberty views (release   Mean at sign-off (release-3.0)
-                 tree stage), estimated wires release 3.0), extracted      3.0), clock-tree arcs
+Clock    Corner  Mean at registers (cts-12    Mean at registers (ECO of    Liberty views (release   Mean at sign-off (release-3.1)
+                 tree stage), estimated wires release 3.1), extracted      3.1), clock-tree arcs
 ======== ======= ============================ ============================ ======================== =============================
-clk      SS      282.6 ps, spread 36.9 ps     269.3 ps, spread 41.1 ps     197.1 to 265.6 ps        248.6 ps
-clk      TT      not reported                 not reported                 149.2 to 206.7 ps        191.7 ps
-clk      FF      153.3 ps, spread 23.8 ps     147.0 ps, spread 26.9 ps     122.3 to 173.8 ps        159.5 ps
-ctl_clk  SS      280.7 ps, spread 16.1 ps     271.7 ps, spread 15.6 ps     236.3 to 259.7 ps        254.5 ps
-ctl_clk  TT      not reported                 not reported                 178.2 to 195.9 ps        191.9 ps
-ctl_clk  FF      154.2 ps, spread 8.3 ps      145.3 ps, spread 8.2 ps      145.3 to 159.9 ps        156.2 ps
+clk      SS      289.9 ps, spread 40.3 ps     273.5 ps, spread 46.4 ps     201.0 to 273.1 ps        252.4 ps
+clk      TT      not reported                 not reported                 156.2 to 209.1 ps        194.8 ps
+clk      FF      157.8 ps, spread 23.9 ps     149.3 ps, spread 23.9 ps     130.7 to 176.2 ps        162.1 ps
+ctl_clk  SS      290.3 ps, spread 14.1 ps     272.2 ps, spread 14.6 ps     237.0 to 259.0 ps        254.9 ps
+ctl_clk  TT      not reported                 not reported                 182.0 to 197.8 ps        194.6 ps
+ctl_clk  FF      158.4 ps, spread 6.1 ps      149.0 ps, spread 6.1 ps      150.4 to 162.8 ps        159.9 ps
 ======== ======= ============================ ============================ ======================== =============================
 
-The insertion delays are the same at both grades, since one database serves them. Release 2.0's tree gave 283.7 ps at the tree stage, 270.6 ps extracted and 249.5 ps in sign-off for ``clk`` at SS, and release 1.0's 385.2, 345.9 and 321.3 ps. In release 3.0 the two trees end within 5.9 ps of each other at SS, 0.2 ps at TT and 3.3 ps at FF in sign-off (``ctl_clk`` later at SS and TT, earlier at FF), so the clock generator's 20 ps alignment at the ports holds inside the block within that amount. The control clock's path runs beside the core trunk through buffers of the same cells, so the two trees follow each other across corners, and the ECO stage trims the control line on extracted wires. The Liberty views' ranges are the clock-tree path arcs (rise) of the register clock pins and macro clock pins in each model, written in a session of its own for each corner.
+The insertion delays are the same at both grades, since one database serves them. Release 3.0's tree gave 282.6 ps at the tree stage, 269.3 ps extracted and 248.6 ps in sign-off for ``clk`` at SS, release 2.0's 283.7, 270.6 and 249.5 ps, and release 1.0's 385.2, 345.9 and 321.3 ps. In release 3.1 the two trees end within 2.5 ps of each other at SS, 0.2 ps at TT and 2.2 ps at FF in sign-off (``ctl_clk`` later at SS, earlier at TT and FF), so the clock generator's 20 ps alignment at the ports holds inside the block within that amount. The control clock's path runs beside the core trunk through buffers of the same cells, so the two trees follow each other across corners, and the ECO stage trims the control line on extracted wires. The Liberty views' ranges are the clock-tree path arcs (rise) of the register clock pins and macro clock pins in each model, written in a session of its own for each corner.
 
-The core tree keeps release 1.1's structure (runs/cts-6.rst), with the macro clock gates on macro leaf buffers of their own in place of the macro buffers (run cts-11, runs/cts-7.rst). It has a BUFx24 root buffer at the ``clk`` pin, a centre buffer, two four-way trunk levels on M6 and M7, 68 region drivers that drive the 832 clock gates and clones, and ten macro leaf buffers on the first trunk level that drive the 24 macro clock gates. A register is five buffers and a gate from the port. The top level balances its registers at the block's boundary to these insertion delays.
+The core tree keeps release 1.1's structure (runs/cts-6.rst), with the macro clock gates on macro leaf buffers of their own in place of the macro buffers (runs cts-11 and cts-12, runs/cts-7.rst). It has a BUFx24 root buffer at the ``clk`` pin, a centre buffer, two four-way trunk levels on M6 and M7, 67 region drivers that drive the register clock gates and their clones, and twelve macro leaf buffers on the first trunk level that drive the 24 macro clock gates (release 3.1). A register is five buffers and a gate from the port. The top level balances its registers at the block's boundary to these insertion delays.
 
 The SRAM macros are clocked ahead of the registers on purpose, which gives the one-cycle window read its time (GPMR specification, Window read). The tree stage sizes each macro's clock gate and macro leaf buffer for a lead of 40 ps on the registers' mean at SS. A gate takes about 51 ps into its macro's clock pin at SS, against about 45 ps for release 2.0's macro buffer. The pin channels hold no rows, so the gates of window banks 4 to 6 and 12 to 14 stand 19 to 27 um from their macros' clock pins. The lead therefore falls short of 40 ps for 12 of the 24 macros (run cts-7). On the route stage's extracted wires the macros lead the registers' mean (269.3 ps at SS, 147.0 ps at FF) as follows:
 
@@ -81,21 +81,21 @@ Gated macro clocks
 
 From release 3.0 each SRAM macro is clocked only on its access cycles (GPMR specification, Macro clocks). Its wrapper puts a clock gate (ICG) between the core clock and the macro's clock pin, and the gate stands beside that pin in place of release 2.0's macro buffer. The gates are ICGx4 or ICGx5 in LVT or SLVT, sized with their macro leaf buffers for the lead (see Clocks) and left alone by every later sizing or threshold-voltage swap. The gate is enabled by the macro's chip enable, which also drives the macro's ``ce_in`` and is formed from registers inside the block, never directly from an input port. A window read enables only the banks that hold the words its lanes use. The gate's test enable is ``scan_en``, so every macro is clocked on every cycle in shift mode.
 
-The macros' clock pins are inside the block, so the top level sees no new pin, port, SDC clock or timing arc. The pin table and the LEF abstract are unchanged (see Pins). The gates' enable and clock paths lie inside the block, where its own sign-off times them. ``make timing-classes`` on release 3.0's final database at 833 ps gives the enables' worst paths as follows:
+The macros' clock pins are inside the block, so the top level sees no new pin, port, SDC clock or timing arc. The pin table and the LEF abstract are unchanged (see Pins). The gates' enable and clock paths lie inside the block, where its own sign-off times them. ``make timing-classes`` on release 3.1's final database at 833 ps gives the enables' worst paths as follows:
 
 ================ =============== ===============
 Macros           Setup at SS     Hold at FF
 ================ =============== ===============
-window banks     +227.0 ps       +105.5 ps
-template stores  +326.4 ps       +114.3 ps
-edge-cost stores +187.6 ps       +105.0 ps
-result store     +336.7 ps       +136.4 ps
-candidate store  +198.6 ps       +141.3 ps
+window banks     +232.8 ps       +105.0 ps
+template stores  +344.8 ps       +110.7 ps
+edge-cost stores +195.1 ps       +106.0 ps
+result store     +352.4 ps       +143.3 ps
+candidate store  +165.2 ps       +130.9 ps
 ================ =============== ===============
 
 ``scan_en`` must be held static at 0 in functional mode, as before, because sign-off times it as a constant in both modes. When high it now also opens every macro's gate.
 
-A core reset stops the macros' clocks only through the registers that form each enable. A macro can therefore still be clocked on the first three ``clk`` edges after ``rst_n`` falls, by work already inside the block, and on no later edge until the first access after the release (GPMR specification, Clocks, resets and modes). No port completes a transfer in that time. ``make test-reset-clocks`` checks this in the testbench's core-reset runs, on the RTL.
+A core reset stops the macros' clocks only through the registers that form each enable. A macro can therefore still be clocked on the first three ``clk`` edges after ``rst_n`` falls, by work inside the block, and on no later edge until the first access after the release (GPMR specification, Clocks, resets and modes). No port completes a transfer in that time. ``make test-reset-clocks`` checks this in the testbench's core-reset runs, on the RTL.
 
 Resets
 ------
@@ -137,24 +137,24 @@ scan, shift mode                tester   2000 ps      ``scan_in``, ``scan_out`` 
 resets                          .        one period   ``rst_n``, ``ctl_rst_n`` to their synchronizers, 909 or 833 ps max
 =============================== ======== ============ ====================================================
 
-Within these budgets the block leaves the following slack at its ports in release 3.0 at 833 ps: the worst path of each interface and direction, timed by ``scripts/timing_classes.tcl`` on the final database and its extracted parasitics (``make timing-classes``, whose worst setup, +21.9 ps, and worst hold, +11.0 ps, equal sign-off's). Only 833 ps was timed this way for release 3.0. At 909 ps setup gains the 76 ps between the periods (152 ps on ``csr``, whose clock is divided), and hold does not depend on the grade. Setup at SS and hold at FF are the binding corners. The thinnest are setup at SS on the ``tmpl`` inputs (+48.1 ps) and the ``blend`` inputs (+54.9 ps), and hold at FF on the ``ref``, ``csr`` and ``cand`` inputs (+11.5, +11.8 and +11.9 ps). In release 2.0 the ``tmpl`` inputs had +27.5 ps of setup at SS.
+Within these budgets the block leaves the following slack at its ports in release 3.1 at 833 ps: the worst path of each interface and direction, timed by ``scripts/timing_classes.tcl`` on the final database and its extracted parasitics (``make timing-classes``, whose worst setup, +20.4 ps, and worst hold, +10.4 ps, equal sign-off's). Only 833 ps was timed this way for release 3.1. At 909 ps setup gains the 76 ps between the periods (152 ps on ``csr``, whose clock is divided), and hold does not depend on the grade. Setup at SS and hold at FF are the binding corners. The thinnest are setup at SS on the ``ref`` outputs (+25.0 ps), the ``tmpl`` inputs (+34.0 ps) and the ``scan`` inputs (+38.5 ps), and hold at FF on the ``ref``, ``syn`` and ``cand`` inputs (+10.9, +10.9 and +11.0 ps). In release 3.0 the ``ref`` outputs had +80.9 ps of setup at SS and the ``tmpl`` inputs +48.1 ps.
 
 ====================  =========  =========  ========  ========
 Interface, direction  Setup, SS  Setup, FF  Hold, SS  Hold, FF
 ====================  =========  =========  ========  ========
-``ref``, in           58.3 ps    227.8 ps   37.6 ps   11.5 ps
-``ref``, out          80.9 ps    237.1 ps   136.4 ps  74.2 ps
-``cand``, in          78.6 ps    224.0 ps   35.8 ps   11.9 ps
-``cand``, out         72.3 ps    217.6 ps   140.6 ps  70.3 ps
-``tmpl``, in          48.1 ps    175.0 ps   44.6 ps   19.1 ps
-``tmpl``, out         59.3 ps    185.3 ps   160.3 ps  87.1 ps
-``syn``, in           91.3 ps    265.8 ps   72.4 ps   32.9 ps
-``syn``, out          156.4 ps   297.8 ps   209.4 ps  110.8 ps
-``blend``, in         54.9 ps    209.4 ps   69.9 ps   27.3 ps
-``blend``, out        99.7 ps    220.4 ps   91.1 ps   45.1 ps
-``csr``, in           188.0 ps   446.0 ps   38.6 ps   11.8 ps
-``csr``, out          461.3 ps   593.3 ps   86.7 ps   40.9 ps
-``scan``, in          69.2 ps    184.7 ps   48.1 ps   18.6 ps
+``ref``, in           46.8 ps    231.9 ps   42.1 ps   10.9 ps
+``ref``, out          25.0 ps    215.0 ps   169.1 ps  86.9 ps
+``cand``, in          114.7 ps   237.3 ps   31.8 ps   11.0 ps
+``cand``, out         56.2 ps    200.8 ps   136.5 ps  64.1 ps
+``tmpl``, in          34.0 ps    160.7 ps   44.7 ps   11.6 ps
+``tmpl``, out         43.7 ps    174.1 ps   158.8 ps  85.4 ps
+``syn``, in           107.2 ps   269.1 ps   26.3 ps   10.9 ps
+``syn``, out          42.4 ps    210.1 ps   262.6 ps  161.4 ps
+``blend``, in         82.5 ps    179.3 ps   88.6 ps   91.0 ps
+``blend``, out        80.3 ps    195.7 ps   97.4 ps   47.1 ps
+``csr``, in           153.4 ps   427.2 ps   35.3 ps   11.5 ps
+``csr``, out          443.7 ps   587.3 ps   93.9 ps   46.6 ps
+``scan``, in          38.5 ps    174.9 ps   36.3 ps   20.0 ps
 ====================  =========  =========  ========  ========
 
 View check
@@ -164,34 +164,34 @@ View check
 
     python3 scripts/view_check.py --views build/flow/views --out build/view-check
 
-``make signoff`` runs it on the views it writes, at 833 ps, and ``make view-check`` runs it alone (the test top's constraints take ``CORE_PERIOD_PS`` like the block's; the views do not depend on the period). In release-3.0 the 78 timed pairs of the 84 printed lay within -19.1 and -0.7 ps of the flat timing: -19.1 to -3.0 ps at SS, -15.9 to -2.1 ps at TT and -12.5 to -0.7 ps at FF, so the views read less slack than the block has and never more (release 2.0: -20.1 to -1.5 ps). Each figure below is the views' slack at the test top at 833 ps, with the views' slack less the flat timing's in brackets, in ps. The slack belongs to the test top, whose registers are not balanced to the block's insertion, and only the difference is the views' error. The scan outputs are held low in functional mode and have no path.
+``make signoff`` runs it on the views it writes, at 833 ps, and ``make view-check`` runs it alone (the test top's constraints take ``CORE_PERIOD_PS`` like the block's; the views do not depend on the period). In release-3.1 the 78 timed pairs of the 84 printed lay within -19.3 and -1.5 ps of the flat timing: -19.3 to -3.0 ps at SS, -16.0 to -2.1 ps at TT and -12.5 to -1.5 ps at FF, so the views read less slack than the block has and never more (release 2.0: -20.1 to -1.5 ps). Each figure below is the views' slack at the test top at 833 ps, with the views' slack less the flat timing's in brackets, in ps. The slack belongs to the test top, whose registers are not balanced to the block's insertion, and only the difference is the views' error. The scan outputs are held low in functional mode and have no path.
 
-==============  ==============  ============  ==============  ============  =============  ============
-Interface       Setup, SS       Hold, SS      Setup, TT       Hold, TT      Setup, FF      Hold, FF
-==============  ==============  ============  ==============  ============  =============  ============
-``ref``, in     383.3 (-10.4)   53.2 (-12.7)  515.2 (-8.9)    25.7 (-8.1)   581.2 (-8.1)   9.0 (-5.6)
-``ref``, out    361.1 (-7.8)    106.5 (-4.5)  482.6 (-3.6)    83.2 (-2.8)   545.8 (-3.7)   67.5 (-0.7)
-``cand``, in    469.0 (-14.1)   37.1 (-12.9)  577.7 (-9.2)    16.3 (-8.1)   639.1 (-6.4)   1.0 (-5.7)
-``cand``, out   404.2 (-8.6)    116.7 (-3.2)  513.7 (-5.7)    87.7 (-2.1)   570.8 (-4.0)   70.0 (-1.5)
-``tmpl``, in    483.4 (-9.9)    52.0 (-14.4)  580.3 (-6.8)    27.3 (-9.3)   632.6 (-6.5)   9.7 (-6.5)
-``tmpl``, out   441.0 (-8.6)    132.1 (-3.1)  535.5 (-5.7)    103.3 (-2.1)  585.4 (-4.0)   85.5 (-1.5)
-``syn``, in     393.7 (-15.6)   67.2 (-12.7)  521.4 (-11.8)   35.6 (-8.4)   594.3 (-8.8)   18.1 (-5.6)
-``syn``, out    392.5 (-8.6)    194.3 (-3.2)  500.4 (-5.7)    144.6 (-2.1)  557.6 (-4.0)   115.7 (-1.5)
-``blend``, in   429.6 (-7.4)    87.1 (-15.3)  547.1 (-6.6)    52.3 (-7.8)   614.4 (-5.7)   28.0 (-3.9)
-``blend``, out  432.6 (-8.6)    53.7 (-3.2)   524.4 (-5.7)    43.5 (-2.1)   573.7 (-3.9)   38.6 (-1.5)
-``csr``, in     1068.2 (-14.9)  27.0 (-15.7)  1246.0 (-11.4)  11.5 (-10.0)  1346.5 (-8.7)  -1.0 (-7.1)
-``csr``, out    1281.3 (-9.1)   75.4 (-3.0)   1382.5 (-5.8)   53.8 (-2.2)   1438.5 (-4.2)  42.7 (-1.7)
-``scan``, in    507.4 (-19.1)   44.3 (-15.0)  597.2 (-15.9)   19.8 (-8.0)   646.6 (-12.5)  3.5 (-5.6)
-==============  ==============  ============  ==============  ============  =============  ============
+==============  ===============  ==============  ===============  =============  ===============  =============
+Interface       Setup, SS        Hold, SS        Setup, TT        Hold, TT       Setup, FF        Hold, FF
+==============  ===============  ==============  ===============  =============  ===============  =============
+``ref``, in     372.7 (-5.9)     54.7 (-13.4)    509.7 (-4.8)     26.7 (-8.3)    588.5 (-3.7)     6.2 (-5.6)
+``ref``, out    316.4 (-8.6)     129.8 (-3.2)    449.6 (-5.7)     97.8 (-2.1)    521.5 (-4.0)     79.0 (-1.6)
+``cand``, in    509.6 (-13.8)    29.8 (-12.9)    604.2 (-9.0)     10.2 (-8.1)    655.7 (-6.1)     -2.1 (-5.7)
+``cand``, out   368.0 (-8.5)     127.0 (-3.3)    480.8 (-5.6)     92.3 (-2.2)    544.2 (-3.9)     71.6 (-1.6)
+``tmpl``, in    473.9 (-9.8)     46.0 (-12.9)    570.0 (-9.2)     18.1 (-8.1)    621.6 (-6.2)     0.6 (-5.7)
+``tmpl``, out   415.0 (-8.6)     136.7 (-3.2)    516.2 (-5.7)     105.5 (-2.1)   569.8 (-4.0)     85.7 (-1.5)
+``syn``, in     414.0 (-16.1)    19.8 (-15.2)    535.5 (-11.9)    8.9 (-8.6)     600.6 (-9.0)     -6.2 (-5.6)
+``syn``, out    274.9 (-8.3)     250.7 (-3.4)    402.8 (-5.4)     200.5 (-2.4)   467.9 (-3.6)     170.0 (-1.8)
+``blend``, in   452.4 (-6.7)     102.7 (-13.2)   538.7 (-6.4)     73.7 (-7.4)    585.4 (-5.8)     52.7 (-4.4)
+``blend``, out  399.4 (-8.6)     63.4 (-3.2)     493.0 (-5.7)     50.4 (-2.1)    544.5 (-4.0)     42.9 (-1.5)
+``csr``, in     1031.0 (-19.3)   20.1 (-14.2)    1221.9 (-16.0)   7.2 (-9.2)     1328.0 (-12.5)   -4.7 (-6.6)
+``csr``, out    1255.9 (-9.1)    83.0 (-3.0)     1364.8 (-5.8)    62.8 (-2.2)    1427.4 (-4.2)    51.9 (-1.7)
+``scan``, in    481.3 (-19.2)    29.3 (-15.1)    584.1 (-16.0)    16.0 (-9.3)    640.0 (-12.5)    2.7 (-5.6)
+==============  ===============  ==============  ===============  =============  ===============  =============
 
-The views are pessimistic by up to 19 ps on input checks, which are written at the largest transition that the views allow and which the test top's drivers do not reach, and by 0.7 to 9.1 ps on output arcs. OpenSTA's scalar checks do not follow the transition at a pin, so a top whose drivers give more than the transitions above must add margin of its own. At SS, each picosecond of data transition above 80 ps costs up to 0.33 ps of setup at an input, and each picosecond of clock transition above 40 ps costs about 0.24 ps of hold at an input and of setup at an output (run views-2, runs/views-1.rst). The resets are left out, because their constraint is a maximum delay that ignores clock latency, and their checks in the views are OpenSTA's, without derates. The check itself was seen to fail on two bad inputs in ``make check-bad-inputs``: OpenSTA's own model in place of the late and early views (up to 206.5 ps more hold slack than flat timing at the ``cand`` output), and the FF views given as SS. The path-by-path causes of release 1.1's differences are in runs/views-1.rst.
+The views are pessimistic by up to 19 ps on input checks, which are written at the largest transition that the views allow and which the test top's drivers do not reach, and by 1.5 to 9.1 ps on output arcs (release-3.1). OpenSTA's scalar checks do not follow the transition at a pin, so a top whose drivers give more than the transitions above must add margin of its own. At SS, each picosecond of data transition above 80 ps costs up to 0.33 ps of setup at an input, and each picosecond of clock transition above 40 ps costs about 0.24 ps of hold at an input and of setup at an output (run views-2, runs/views-1.rst). The resets are left out, because their constraint is a maximum delay that ignores clock latency, and their checks in the views are OpenSTA's, without derates. The check itself was seen to fail on two bad inputs in ``make check-bad-inputs``: OpenSTA's own model in place of the late and early views (up to 206.5 ps more hold slack than flat timing at the ``cand`` output), and the FF views given as SS. The path-by-path causes of release 1.1's differences are in runs/views-1.rst.
 
 Pins
 ----
 
 The pin table ``gpmr_pins.csv`` lists every signal port with its interface, direction, edge, layer and centre in um, in bus order. ``make views`` writes it, and it can be written alone from a final database with ``VIEW=pins openroad -no_init -no_splash -exit flow/views.tcl`` (with ``OUT``, ``KIT``, ``SDC`` and ``THREADS`` set as for the flow). Its edges are the sides of the die polygon, and the notch's own sides are named ``notch south`` and ``notch west``.
 
-In release 3.0, as in every release since final-3, the 491 signal pins lie on four sides. Release 3.0's pin table and the LEF abstract's outline and pins equal release 2.0's (``scripts/compare_views.py``: 491 rows and 493 pins), and those equal release 1.2's (runs/release-2.0.rst). Each group is spread evenly over its span, from the south end or the west end, in the order given.
+In release 3.1, as in every release since final-3, the 491 signal pins lie on four sides. The floorplan and view scripts that place and write the pins are those of release 3.0, whose pin table and LEF abstract's outline and pins equal release 2.0's (``scripts/compare_views.py``: 491 rows and 493 pins), and those equal release 1.2's (runs/release-2.0.rst). Each group is spread evenly over its span, from the south end or the west end, in the order given.
 
 =============== ============ ====== ===================== ======================================================================
 Interface       Edge         Layer  Span (um)             Order
@@ -220,9 +220,9 @@ Power
 
 The supply pins are the block's M9 straps, 25 for VDD and 25 for VSS, each 1.6 um wide and upright, on a 10.8 um pitch for each rail across the whole L. The decoder's grid lands on them. Signals route on M2 to M7, and M8 and M9 carry the block's mesh.
 
-The specification allots 2.5% of static IR drop to each rail of the block, measured from its M9 supply pins with 1.5 mW for each 128x64 macro, 2.5 mW for each 64x256 macro and 0.4 mW for the 32x46 macro. The drop of the decoder's own grid down to those pins adds to it, so the decoder's budget must keep that share for the block. The block takes 0.85% (5.9 mV) at the 1.2 GHz grade and 0.78% (5.4 mV) at the 1.1 GHz grade, the worst rail in each (release-3.0, estimates), against 1.36% and 1.27% in release 2.0.
+The specification allots 2.5% of static IR drop to each rail of the block, measured from its M9 supply pins with 1.5 mW for each 128x64 macro, 2.5 mW for each 64x256 macro and 0.4 mW for the 32x46 macro. The drop of the decoder's own grid down to those pins adds to it, so the decoder's budget must keep that share for the block. The block takes 1.34% (9.4 mV) at the 1.2 GHz grade and 1.23% (8.6 mV) at the 1.1 GHz grade, the worst rail in each (release-3.1, estimates), against 0.85% and 0.78% in release 3.0 and 1.36% and 1.27% in release 2.0.
 
-On the testbench's sustained workload the block draws 71.6 mW at TT at the 1.2 GHz grade, of which 57.7 mW is in the SRAMs, 4.15 mW in the clock tree and 3.21 mW is leakage, and 69.1 mW at the 1.1 GHz grade, of which 56.4 mW is in the SRAMs and 3.81 mW in the clock tree, with the same leakage (release-3.0, run power-2). Release 2.0 clocked every macro on every cycle and drew 135.2 mW and 127.4 mW, of which 120.0 mW and 113.4 mW was in the SRAMs. The 24 macro clock pins alone fall from 77.5 mW to 15.5 mW at 833 ps.
+On the testbench's sustained workload the block draws 71.5 mW at TT at the 1.2 GHz grade, of which 57.7 mW is in the SRAMs, 4.19 mW in the clock tree and 3.20 mW is leakage, and 69.0 mW at the 1.1 GHz grade, of which 56.4 mW is in the SRAMs and 3.84 mW in the clock tree, with the same leakage (release-3.1; release 3.0 drew 71.6 and 69.1 mW, runs release-3.0 and power-2). Release 2.0 clocked every macro on every cycle and drew 135.2 mW and 127.4 mW, of which 120.0 mW and 113.4 mW was in the SRAMs. The 24 macro clock pins alone fall from 77.5 mW to 15.5 mW at 833 ps.
 
 These figures are estimates, because the SRAMs have typical-only models, which charge a macro's clock energy only on the edges that reach its clock pin. A real SRAM still draws some clock energy when it is deselected, so silicon will save less than the model shows. The workload holds only 64x64 units. A sustained stream of 8x8 units raises the clock duty of the result store and the two ranked edge-cost stores, which by arithmetic adds about 3 mW at 833 ps (run power-2), and that case was not simulated.
 
@@ -234,7 +234,7 @@ The block serves 8-bit video. Its candidate orders follow the costs at 8 bits, s
 Known weaknesses and open items
 -------------------------------
 
-No sign-off item is open on release 3.0's routed database at either grade, and the block's list of pending sign-off items is empty. Release 3.0 holds at least +11.0 ps of hold at every corner in both modes, above the +5 ps that the block keeps for flat timing at the top, and +21.9 ps of setup at SS at 833 ps. The items that were open on final-1 closed in release 1.0 as follows:
+No sign-off item is open on release 3.1's routed database at either grade, and the block's list of pending sign-off items is empty. Release 3.1 holds at least +10.4 ps of hold at every corner in both modes, above the +5 ps that the block keeps for flat timing at the top, and +20.4 ps of setup at SS at 833 ps. The items that were open on final-1 closed in release 1.0 as follows:
 
 ============================================== =============================== ===============================
 Item                                           signoff-2 (final-1)             signoff-5 (final-3)
@@ -249,10 +249,10 @@ strip between edge-cost column and notch       6.55 um, needs a hard blockage  n
 
 Weaknesses not yet settled:
 
-- The macros' 40 ps clock lead is not met for 12 of the 24 macros (see Clocks).
+- The macros' 40 ps clock lead is met for 5 of the 24 macros in release 3.1 (24.6 to 44.2 ps at SS on the route stage's extracted wires; see Clocks).
 - The power figures are estimates, and the workload leaves out small units (see Power).
 - ``scan_en`` reaches the scan flops through a balanced tree of at most seven buffers, built at placement. Sign-off holds it constant in both modes, so its transition is not timed.
-- The SRAMs are black boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and the DRC deck samples 101 of 504 windows a draw. Five draws on release 1.1 and five on release 2.0's database found no marker outside the stock rules (runs/drc-seeds.rst, runs/drc-seeds-2.rst), and so did release 3.0's sign-off draw.
+- The SRAMs are black boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and the DRC deck samples 101 of 504 windows a draw. Five draws on release 1.1 and five on release 2.0's database found no marker outside the stock rules (runs/drc-seeds.rst, runs/drc-seeds-2.rst), and so did the sign-off draws of releases 3.0 and 3.1.
 - The views' checks are scalars, written at the transitions given under Views, the resets' checks in the views carry no derate, and the view check runs at 833 ps only (see View check).
 
-The scan stitch at placement now buffers every scan input beside its pin, and release 3.0's ECO found no input unbuffered. In release 2.0 two scan inputs got that buffer only from the ECO.
+The scan stitch at placement now buffers every scan input beside its pin, and the ECOs of releases 3.0 and 3.1 found no input unbuffered. In release 2.0 two scan inputs got that buffer only from the ECO.

@@ -3,7 +3,7 @@ GPMR specification
 
 GPMR reorders the merge candidates of a coding unit that is coded in geometric partitioning mode. For every unit it interpolates the reference template of up to eight uni-prediction candidates, takes absolute differences against the unit's own reconstructed template, and folds them into running costs along the top and left edges. For each of the 64 split modes it then orders the candidates by their cost on part A and on part B, and ranks the split modes by the cost of their best pair of distinct candidates. When the entropy decoder signals a split index and two merge indices, the block looks them up in the ranked tables and sends both candidates' motion and the split mode to the blender.
 
-The decoder carries two instances, one per inter pipeline. Each is one flat block, ``gpmr``, on ASAP7, sold in two speed grades from one database and one GDS: 1.1 GHz (level ``gpmr``) and 1.2 GHz (level ``gpmr_1200``). The ports, link formats and registers are given in the interface description (GPMR interface). This document gives the function, the pipeline and the implementation figures that verification needs. It describes release 3.0, in which every SRAM macro is clocked only on its access cycles (Macro clocks). Figures measured on a built database say which release's database they come from.
+The decoder carries two instances, one per inter pipeline. Each is one flat block, ``gpmr``, on ASAP7, sold in two speed grades from one database and one GDS: 1.1 GHz (level ``gpmr``) and 1.2 GHz (level ``gpmr_1200``). The ports, link formats and registers are given in the interface description (GPMR interface). This document gives the function, the pipeline and the implementation figures that verification needs. It describes release 3.1, in which every SRAM macro is clocked only on its access cycles (Macro clocks) and each reset reaches the registers only on a clock edge (Clocks, resets and modes). Figures measured on a built database say which release's database they come from.
 
 Data formats
 ------------
@@ -343,7 +343,7 @@ scan_clk   both       10 ns           10 ns           scan shift clock, shift mo
 
 The two speed grades are the same silicon: one routed database and one GDS, closed at the 1.2 GHz grade and signed off at both. They differ only in the core clock's period, the control clock's (still divided 2:1) and the bound on the reset inputs, which is one core period. Uncertainty (27 ps setup, 8 ps hold, 47 ps and 28 ps between the two clocks), the 5% derate (10% on the macros), the port budgets in picoseconds, scan shift at 10 ns, the outline, the pins, the macros and the cycle figures are the same at both. Each mode has one constraints file for both grades, whose core period and reset bound come from the variable ``CORE_PERIOD_PS``: 909 in the 1.1 GHz grade's sign-off configuration, 833 in the 1.2 GHz grade's, and 833 in the flow. At 833 ps the register-to-register budget inside ``clk`` is 806 ps, between ``clk`` and ``ctl_clk`` 786 ps, and inside ``ctl_clk`` 1,639 ps, and the ports keep their budgets outside the block, so each port path has 76 ps less inside it than at 909 ps.
 
-``ctl_clk`` is divided 2:1 from the core clock at the clock generator, with its rising edges on every other rising edge of ``clk``. Paths between the two clocks are ordinary synchronous paths. Each clock has a tree of its own. The core tree starts at a root buffer beside the ``clk`` pin, runs to a buffer at the centre of its sinks and through two four-way levels of equal depth on M6 and M7 to the region drivers (71 in release 2.0's tree, 68 in release 3.0's) and to the macro leaves. Each macro's clock gate stands beside the macro's clock pin where release 2.0 had a buffer, and the gates whose macros share a trunk leaf hang on a macro leaf buffer of their own, fed from the level above and placed at their centre (ten in release 3.0's tree). A region holds at most 24 clock gates and free registers within 60 um, and its driver drives them itself; every clock gate with more than 20 registers or a spread over 30 um is cloned. The trunk's last level and the region drivers are sized to balance the branches. The macro leaves are sized on the mean lead of their macros and then each macro's gate among ICGx4 and ICGx5, LVT or SLVT, to give the macro its lead, with delay buffers ahead of a gate that is still early at its slowest size, and no later sizing or threshold-voltage swap touches either. A gate takes about 51 ps into its macro's pin at SS against 45 ps for release 2.0's buffer, and the gates of window banks 4 to 6 and 12 to 14 stand 19 to 27 um from their pins, since the pin channels hold no rows. At the tree stage of release 3.0 (run cts-7) the macros lead the registers' mean by 10 to 41 ps at SS: 37 to 41 ps for 12 macros, 21 to 28 ps for window banks 0 to 3, 7, 10 and 11 and the template stores, and 10 to 14 ps for window banks 4 to 6. The DC variants need 70 to 87 ps of enable setup and an RVT gate takes 88 to 110 ps into a macro clock pin, so neither is used. Before the tree exists, placement gives each macro gate's clock pin a latency of -88 ps (the 40 ps lead and the gate's 48 ps) and each macro's clock pin -40 ps, so that the enable cones are timed on their real capture edge. At 833 ps this leaves an enable cone of about 670 ps, against about 711 ps to ``ce_in`` without a gate. The control clock runs from a root beside its own pin through a buffer of the same cell beside each core trunk buffer on its way, so that both trees follow each other across corners, and its short line of buffers is trimmed by size at the tree stage and again on extracted wires. As built for release 3.0 at 833 ps (runs cts-7 and release-3.0) the core tree's mean insertion is 283 ps at SS at the tree stage, 269 ps on extracted wires and 249 ps in sign-off, with a spread of 37 ps at the registers at the tree stage, and the control tree ends within 6 ps of it at SS, TT and FF in sign-off; release 2.0's tree gave 284 ps, 271 ps and 249 ps with a spread of 44 ps. On the route stage's extracted wires the macros lead by 12.6 to 44.2 ps at SS and by -2.9 to 25.9 ps at FF, against a target of 40 ps at SS (release 2.0: 29.3 to 48.4 ps at SS). Hold at the macro pins is met at every corner (run release-3.0). Counters and sticky flags live in the core domain and ``csr`` reads them as levels. The only command, CTRL.ENABLE, is a level that the candidate intake samples when it accepts a header.
+``ctl_clk`` is divided 2:1 from the core clock at the clock generator, with its rising edges on every other rising edge of ``clk``. Paths between the two clocks are ordinary synchronous paths. Each clock has a tree of its own. The core tree starts at a root buffer beside the ``clk`` pin, runs to a buffer at the centre of its sinks and through two four-way levels of equal depth on M6 and M7 to the region drivers (67 in release 3.1's tree) and to the macro leaves. Each macro's clock gate stands beside the macro's clock pin where release 2.0 had a buffer, and the gates whose macros share a trunk leaf hang on a macro leaf buffer of their own, fed from the level above and placed at their centre (twelve in release 3.1's tree). A region holds at most 24 clock gates and free registers within 60 um, and its driver drives them itself; every clock gate with more than 20 registers or a spread over 30 um is cloned. The trunk's last level and the region drivers are sized to balance the branches. The macro leaves are sized on the mean lead of their macros and then each macro's gate among ICGx4 and ICGx5, LVT or SLVT, to give the macro its lead, with delay buffers ahead of a gate that is still early at its slowest size, and no later sizing or threshold-voltage swap touches either. A gate takes about 51 ps into its macro's pin at SS against 45 ps for release 2.0's buffer, and the gates of window banks 4 to 6 and 12 to 14 stand 19 to 27 um from their pins, since the pin channels hold no rows. At the tree stage of release 3.1 (run cts-12) the macros lead the registers' mean by 20.7 to 41.9 ps at SS: 38.0 to 41.9 ps for 14 macros, 31.2 to 34.1 ps for window banks 2, 3, 7, 12, 13 and 15 and template store 0, and 20.7 to 26.0 ps for window banks 5, 6 and 14. The DC variants need 70 to 87 ps of enable setup and an RVT gate takes 88 to 110 ps into a macro clock pin, so neither is used. Before the tree exists, placement gives each macro gate's clock pin a latency of -88 ps (the 40 ps lead and the gate's 48 ps) and each macro's clock pin -40 ps, so that the enable cones are timed on their real capture edge. At 833 ps this leaves an enable cone of about 670 ps, against about 711 ps to ``ce_in`` without a gate. The control clock runs from a root beside its own pin through a buffer of the same cell beside each core trunk buffer on its way, so that both trees follow each other across corners, and its short line of buffers is trimmed by size at the tree stage and again on extracted wires. As built for release 3.1 at 833 ps (runs cts-12, eco-13 and release-3.1) the core tree's mean insertion is 290 ps at SS at the tree stage, 274 ps on extracted wires and 252 ps in sign-off, with a spread of 40 ps at the registers at the tree stage, and the control tree ends within 3 ps of it at SS, TT and FF in sign-off; release 3.0's tree gave 283 ps, 269 ps and 249 ps with a spread of 37 ps. On the route stage's extracted wires the macros lead by 24.6 to 44.2 ps at SS, 5 of them by 40 ps or more, and by 5.5 to 20.3 ps at FF, against a target of 40 ps at SS (release 3.0: 12.6 to 44.2 ps at SS, -2.9 to 25.9 ps at FF). Hold at the macro pins is met at every corner (run release-3.1). Counters and sticky flags live in the core domain and ``csr`` reads them as levels. The only command, CTRL.ENABLE, is a level that the candidate intake samples when it accepts a header.
 
 Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. The synchronizer's output passes through two further flip-flops without asynchronous reset, and that delayed reset (``rst_sync_n``) is the synchronous reset of every other register and forces the clock gate of every register bank open. It is not part of any macro gate's enable. Every ready and valid output is the AND of its register with both the synchronizer's asynchronously asserted output and the delayed reset, so it falls as soon as a reset is asserted and rises only after both are released. The synchronizer's output reaches nothing else but the delay flip-flop: the valid and ready inputs enter the skid buffers, the selector, the blend buffer and ``csr`` qualified by the delayed reset alone, so a reset asserted at any time reaches every register and clock-gate enable only on a clock edge. Between the fall and edge 3 (below) a unit can therefore still take a transfer that its port no longer shows, and the reset discards it. In ``csr`` such a transfer can be a CTRL write, and ENABLE then holds the written value until the reset returns it to 1. The synchronizer flip-flops are not in the scan chains.
 
@@ -383,7 +383,7 @@ rank channel      x 171 to 238, y 1 to 101                ``split_eval`` at both
 
 The rank pipeline runs from the edge-cost stores through ``split_eval``, ``sort_net`` and ``split_rank`` to the result store, and from there through ``selector`` to the blender pins. The floorplan gives all of it one channel between the two edge-cost columns, with no macro between consecutive stages, so that the compare-exchange chains of the sort network route in the open and not around a column. The west column stands 14 um east of the window cluster and the east column against the core's east edge under the notch, which leaves a channel of 67 x 100 um. Less the stores, that is 6,280 um2 for 3,000 um2 of synthesized cells in ``split_eval``, ``sort_net``, ``split_rank`` and ``selector`` (48% before repair and the clock tree). The result and candidate stores sit at the south end of the channel, where the selector meets the blender pins below and the syntax pins reach it over the channel from the notch's south edge. The syntax pins stay on that edge alone, because the rank table in ``split_rank`` and the selector that take the syntax word lie below it, while the notch's west edge faces the accumulator. In the earlier plan the sort network had no contiguous area next to its source and its nets detoured above the west column, which cost 248 ps of setup at SS after routing (run signoff-2). The same global-route repair took the new plan from -41 ps to a met setup at SS, with the stores at the south end, against -81 ps with them at the north end under the notch (runs fp-south and fp-north).
 
-The floorplan places the macros, the pins and the blockages, and global placement places the standard cells, which do not all fit in the channel (F1 in the design review). The figures below are those of release 3.0's routed database, whose final DEF equals that of run release-3.0. They are counted on the final DEF, after the ECO and fill, with the unit classes of ``flow/unit_image.py``, and a cell counts as west of the column when its centre is. The arrangement (runs/units-3.png) is that of release 2.0 (runs/units-2.png). ``split_rank`` lies west of the west column with 10,166 of its 10,298 cells, in the loader area south of the window cluster, where the insertion ranking and both rank pages take x 17 to 113 um. Only its held write stands beside the result store. The sort network is placed by part. Part A (337 of its 355 stage registers), the order A registers and the pair-cost stage stand west of the column, and part B (352 of 355) in the channel, so 4,960 of the sort network's 10,517 cells lie west. The 18 registers of part A in the channel belong to its first stage. The split evaluator's mode terms lie north of the column beside the accumulator, and its heads, totals and part-cost logic in the channel. The selector and the result and candidate stores stand at the south end of the channel, as planned.
+The floorplan places the macros, the pins and the blockages, and global placement places the standard cells, which do not all fit in the channel (F1 in the design review). The figures below are those of release 3.0's routed database, whose final DEF equals that of run release-3.0. Release 3.1's placement (runs/units-4.png) keeps the same arrangement, and its counts were not taken. They are counted on the final DEF, after the ECO and fill, with the unit classes of ``flow/unit_image.py``, and a cell counts as west of the column when its centre is. The arrangement (runs/units-3.png) is that of release 2.0 (runs/units-2.png). ``split_rank`` lies west of the west column with 10,166 of its 10,298 cells, in the loader area south of the window cluster, where the insertion ranking and both rank pages take x 17 to 113 um. Only its held write stands beside the result store. The sort network is placed by part. Part A (337 of its 355 stage registers), the order A registers and the pair-cost stage stand west of the column, and part B (352 of 355) in the channel, so 4,960 of the sort network's 10,517 cells lie west. The 18 registers of part A in the channel belong to its first stage. The split evaluator's mode terms lie north of the column beside the accumulator, and its heads, totals and part-cost logic in the channel. The selector and the result and candidate stores stand at the south end of the channel, as planned.
 
 The wire that crosses the west column is mainly part A's costs. The evaluator forms the eight part A costs in the channel, and the 168 bits of ``cost_a`` are registered on both sides of the column, so about 170 nets carry them across, into those registers or from them into the first stage of part A. Another 18 run from the first-stage registers of part A in the channel to its second stage. About 40 nets carry part B's two leading entries and their costs into the pair-cost stage, and 21 carry order A back to the result store's write data. The selection's rank lookup also crosses, because the mode read from the rank pages goes east to the result store's address. In all 449 nets have pins both in the rows west of the column and in the channel. Counted by the horizontal wire that spans the column's width, 263 cross over the column's macros on M6, 105 pass the 6.5 um gap between its two macros (53 on M4, 34 on M6 and 18 on M2), 5 pass south of it on M2 and 2 along its north edge on M4. The other 74 have no such wire and cross in several pieces, 41 of them over the macros on M6. In release 2.0's routed database (run release-2.0), where all of part A's stage registers stood west of the column, 447 nets crossed, 299 over the macros, 88 through the gap, 1 south of it, 3 along its north edge and 56 in pieces.
 

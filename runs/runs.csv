@@ -80,3 +80,4 @@ eco-12,eeadaf4,ECO at 833 ps (158 SLVT swaps; 108 hold buffers; one path left at
 signoff-13,45b060d (flow of eeadaf4),sign-off of both grades with --record on eco-12 (SIGNOFF PASS at both; hold +4.7 ps at FF against the +5 ps aim),20.4,0.0,4.7,0,0,
 eco-13,062da5b,ECO at 833 ps (158 SLVT swaps; 108 hold buffers and 2 endpoint delay cells; hold +11.0 ps at worst on extracted wires),0.0,0.0,0.0,,0,21591.4
 signoff-14,062da5b (flow of 062da5b),sign-off of both grades with --record on eco-13 (SIGNOFF PASS at both; hold +10.4 ps at FF),20.4,0.0,10.4,0,0,
+release-3.1,b60c41a (working checkout; flow built from an empty folder),make signoff at both grades (SIGNOFF PASS twice; 9 of 9 steps),20.4,0.0,10.4,0,0,21591.4
