@@ -81,3 +81,4 @@ signoff-13,45b060d (flow of eeadaf4),sign-off of both grades with --record on ec
 eco-13,062da5b,ECO at 833 ps (158 SLVT swaps; 108 hold buffers and 2 endpoint delay cells; hold +11.0 ps at worst on extracted wires),0.0,0.0,0.0,,0,21591.4
 signoff-14,062da5b (flow of 062da5b),sign-off of both grades with --record on eco-13 (SIGNOFF PASS at both; hold +10.4 ps at FF),20.4,0.0,10.4,0,0,
 release-3.1,b60c41a (working checkout; flow built from an empty folder),make signoff at both grades (SIGNOFF PASS twice; 9 of 9 steps),20.4,0.0,10.4,0,0,21591.4
+own-checks-2,7d00773 (release 3.1 database),make check-bad-inputs (14 of 14 bad inputs rejected; ctl-link among them),,,,,,
