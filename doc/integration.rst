@@ -64,17 +64,17 @@ The insertion delays are the same at both grades, since one database serves them
 
 The core tree keeps release 1.1's structure (runs/cts-6.rst), with the macro clock gates on macro leaf buffers of their own in place of the macro buffers (runs cts-11 and cts-12, runs/cts-7.rst). It has a BUFx24 root buffer at the ``clk`` pin, a centre buffer, two four-way trunk levels on M6 and M7, 67 region drivers that drive the register clock gates and their clones, and twelve macro leaf buffers on the first trunk level that drive the 24 macro clock gates (release 3.1). A register is five buffers and a gate from the port. The top level balances its registers at the block's boundary to these insertion delays.
 
-The SRAM macros are clocked ahead of the registers on purpose, which gives the one-cycle window read its time (GPMR specification, Window read). The tree stage sizes each macro's clock gate and macro leaf buffer for a lead of 40 ps on the registers' mean at SS. A gate takes about 51 ps into its macro's clock pin at SS, against about 45 ps for release 2.0's macro buffer. The pin channels hold no rows, so the gates of window banks 4 to 6 and 12 to 14 stand 19 to 27 um from their macros' clock pins. The lead therefore falls short of 40 ps for 12 of the 24 macros (run cts-7). On the route stage's extracted wires the macros lead the registers' mean (269.3 ps at SS, 147.0 ps at FF) as follows:
+The SRAM macros are clocked ahead of the registers on purpose, which gives the one-cycle window read its time (GPMR specification, Window read). The tree stage sizes each macro's clock gate and macro leaf buffer for a lead of 40 ps on the registers' mean at SS. A gate takes about 51 ps into its macro's clock pin at SS, against about 45 ps for release 2.0's macro buffer. The pin channels hold no rows, so the gates of window banks 4 to 6 and 12 to 14 stand 20 to 28 um from their macros' clock pins, against 2 to 4 um for the other gates (release 3.1, runs/route-6.rst). In release 3.1 the lead falls short of 40 ps for 19 of the 24 macros. On the route stage's extracted wires (run route-6) the macros lead the registers' mean (273.5 ps at SS, 149.3 ps at FF) as follows:
 
-====================================================================== =============== ===============
-Macros                                                                 Lead at SS      Lead at FF
-====================================================================== =============== ===============
-edge-cost, result and candidate stores, window banks 8, 9 and 12 to 15 32.9 to 44.2 ps 14.2 to 25.9 ps
-template stores, window banks 0 to 3, 7, 10 and 11                     20.2 to 26.0 ps 5.9 to 9.6 ps
-window banks 4 to 6                                                    12.6 to 16.3 ps -2.9 to 3.7 ps
-====================================================================== =============== ===============
+============================================================================================================== =============== ===============
+Macros                                                                                                         Lead at SS      Lead at FF
+============================================================================================================== =============== ===============
+edge-cost store 3, template store 1, window banks 4, 10 and 11                                                 40.3 to 44.2 ps 16.8 to 20.3 ps
+edge-cost stores 0 to 2, template store 0, result and candidate stores, window banks 0 to 3, 7 to 9, 12 and 13 33.1 to 39.2 ps 12.3 to 19.5 ps
+window banks 5, 6, 14 and 15                                                                                   24.6 to 30.9 ps 5.5 to 13.6 ps
+============================================================================================================== =============== ===============
 
-Release 2.0's macros led by 29.3 to 48.4 ps at SS and 5.3 to 30.0 ps at FF on its own extracted wires. Setup and hold are met at both grades with the leads above. The offset is inside the block and is covered by its sign-off.
+On their own extracted wires, release 3.0's macros led by 12.6 to 44.2 ps at SS and -2.9 to 25.9 ps at FF, and release 2.0's by 29.3 to 48.4 ps at SS and 5.3 to 30.0 ps at FF. Setup and hold are met at both grades with the leads above. The offset is inside the block and is covered by its sign-off.
 
 Gated macro clocks
 ------------------

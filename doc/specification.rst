@@ -343,7 +343,7 @@ scan_clk   both       10 ns           10 ns           scan shift clock, shift mo
 
 The two speed grades are the same silicon: one routed database and one GDS, closed at the 1.2 GHz grade and signed off at both. They differ only in the core clock's period, the control clock's (still divided 2:1) and the bound on the reset inputs, which is one core period. Uncertainty (27 ps setup, 8 ps hold, 47 ps and 28 ps between the two clocks), the 5% derate (10% on the macros), the port budgets in picoseconds, scan shift at 10 ns, the outline, the pins, the macros and the cycle figures are the same at both. Each mode has one constraints file for both grades, whose core period and reset bound come from the variable ``CORE_PERIOD_PS``: 909 in the 1.1 GHz grade's sign-off configuration, 833 in the 1.2 GHz grade's, and 833 in the flow. At 833 ps the register-to-register budget inside ``clk`` is 806 ps, between ``clk`` and ``ctl_clk`` 786 ps, and inside ``ctl_clk`` 1,639 ps, and the ports keep their budgets outside the block, so each port path has 76 ps less inside it than at 909 ps.
 
-``ctl_clk`` is divided 2:1 from the core clock at the clock generator, with its rising edges on every other rising edge of ``clk``. Paths between the two clocks are ordinary synchronous paths. Each clock has a tree of its own. The core tree starts at a root buffer beside the ``clk`` pin, runs to a buffer at the centre of its sinks and through two four-way levels of equal depth on M6 and M7 to the region drivers (67 in release 3.1's tree) and to the macro leaves. Each macro's clock gate stands beside the macro's clock pin where release 2.0 had a buffer, and the gates whose macros share a trunk leaf hang on a macro leaf buffer of their own, fed from the level above and placed at their centre (twelve in release 3.1's tree). A region holds at most 24 clock gates and free registers within 60 um, and its driver drives them itself; every clock gate with more than 20 registers or a spread over 30 um is cloned. The trunk's last level and the region drivers are sized to balance the branches. The macro leaves are sized on the mean lead of their macros and then each macro's gate among ICGx4 and ICGx5, LVT or SLVT, to give the macro its lead, with delay buffers ahead of a gate that is still early at its slowest size, and no later sizing or threshold-voltage swap touches either. A gate takes about 51 ps into its macro's pin at SS against 45 ps for release 2.0's buffer, and the gates of window banks 4 to 6 and 12 to 14 stand 19 to 27 um from their pins, since the pin channels hold no rows. At the tree stage of release 3.1 (run cts-12) the macros lead the registers' mean by 20.7 to 41.9 ps at SS: 38.0 to 41.9 ps for 14 macros, 31.2 to 34.1 ps for window banks 2, 3, 7, 12, 13 and 15 and template store 0, and 20.7 to 26.0 ps for window banks 5, 6 and 14. The DC variants need 70 to 87 ps of enable setup and an RVT gate takes 88 to 110 ps into a macro clock pin, so neither is used. Before the tree exists, placement gives each macro gate's clock pin a latency of -88 ps (the 40 ps lead and the gate's 48 ps) and each macro's clock pin -40 ps, so that the enable cones are timed on their real capture edge. At 833 ps this leaves an enable cone of about 670 ps, against about 711 ps to ``ce_in`` without a gate. The control clock runs from a root beside its own pin through a buffer of the same cell beside each core trunk buffer on its way, so that both trees follow each other across corners, and its short line of buffers is trimmed by size at the tree stage and again on extracted wires. As built for release 3.1 at 833 ps (runs cts-12, eco-13 and release-3.1) the core tree's mean insertion is 290 ps at SS at the tree stage, 274 ps on extracted wires and 252 ps in sign-off, with a spread of 40 ps at the registers at the tree stage, and the control tree ends within 3 ps of it at SS, TT and FF in sign-off; release 3.0's tree gave 283 ps, 269 ps and 249 ps with a spread of 37 ps. On the route stage's extracted wires the macros lead by 24.6 to 44.2 ps at SS, 5 of them by 40 ps or more, and by 5.5 to 20.3 ps at FF, against a target of 40 ps at SS (release 3.0: 12.6 to 44.2 ps at SS, -2.9 to 25.9 ps at FF). Hold at the macro pins is met at every corner (run release-3.1). Counters and sticky flags live in the core domain and ``csr`` reads them as levels. The only command, CTRL.ENABLE, is a level that the candidate intake samples when it accepts a header.
+``ctl_clk`` is divided 2:1 from the core clock at the clock generator, with its rising edges on every other rising edge of ``clk``. Paths between the two clocks are ordinary synchronous paths. Each clock has a tree of its own. The core tree starts at a root buffer beside the ``clk`` pin, runs to a buffer at the centre of its sinks and through two four-way levels of equal depth on M6 and M7 to the region drivers (67 in release 3.1's tree) and to the macro leaves. Each macro's clock gate stands beside the macro's clock pin where release 2.0 had a buffer, and the gates whose macros share a trunk leaf hang on a macro leaf buffer of their own, fed from the level above and placed at their centre (twelve in release 3.1's tree). A region holds at most 24 clock gates and free registers within 60 um, and its driver drives them itself; every clock gate with more than 20 registers or a spread over 30 um is cloned. The trunk's last level and the region drivers are sized to balance the branches. The macro leaves are sized on the mean lead of their macros and then each macro's gate among ICGx4 and ICGx5, LVT or SLVT, to give the macro its lead, with delay buffers ahead of a gate that is still early at its slowest size, and no later sizing or threshold-voltage swap touches either. A gate takes about 51 ps into its macro's pin at SS against 45 ps for release 2.0's buffer, and the gates of window banks 4 to 6 and 12 to 14 stand 20 to 28 um from their pins in release 3.1 (runs/route-6.rst), since the pin channels hold no rows. At the tree stage of release 3.1 (run cts-12) the macros lead the registers' mean by 20.7 to 41.9 ps at SS: 38.0 to 41.9 ps for 14 macros, 31.2 to 34.1 ps for window banks 2, 3, 7, 12, 13 and 15 and template store 0, and 20.7 to 26.0 ps for window banks 5, 6 and 14. The DC variants need 70 to 87 ps of enable setup and an RVT gate takes 88 to 110 ps into a macro clock pin, so neither is used. Before the tree exists, placement gives each macro gate's clock pin a latency of -88 ps (the 40 ps lead and the gate's 48 ps) and each macro's clock pin -40 ps, so that the enable cones are timed on their real capture edge. At 833 ps this leaves an enable cone of about 670 ps, against about 711 ps to ``ce_in`` without a gate. The control clock runs from a root beside its own pin through a buffer of the same cell beside each core trunk buffer on its way, so that both trees follow each other across corners, and its short line of buffers is trimmed by size at the tree stage and again on extracted wires. As built for release 3.1 at 833 ps (runs cts-12, eco-13 and release-3.1) the core tree's mean insertion is 290 ps at SS at the tree stage, 274 ps on extracted wires and 252 ps in sign-off, with a spread of 40 ps at the registers at the tree stage, and the control tree ends within 3 ps of it at SS, TT and FF in sign-off; release 3.0's tree gave 283 ps, 269 ps and 249 ps with a spread of 37 ps. On the route stage's extracted wires the macros lead by 24.6 to 44.2 ps at SS, 5 of them by 40 ps or more, and by 5.5 to 20.3 ps at FF, against a target of 40 ps at SS (release 3.0: 12.6 to 44.2 ps at SS, -2.9 to 25.9 ps at FF). Hold at the macro pins is met at every corner (run release-3.1). Counters and sticky flags live in the core domain and ``csr`` reads them as levels. The only command, CTRL.ENABLE, is a level that the candidate intake samples when it accepts a header.
 
 Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. The synchronizer's output passes through two further flip-flops without asynchronous reset, and that delayed reset (``rst_sync_n``) is the synchronous reset of every other register and forces the clock gate of every register bank open. It is not part of any macro gate's enable. Every ready and valid output is the AND of its register with both the synchronizer's asynchronously asserted output and the delayed reset, so it falls as soon as a reset is asserted and rises only after both are released. The synchronizer's output reaches nothing else but the delay flip-flop: the valid and ready inputs enter the skid buffers, the selector, the blend buffer and ``csr`` qualified by the delayed reset alone, so a reset asserted at any time reaches every register and clock-gate enable only on a clock edge. Between the fall and edge 3 (below) a unit can therefore still take a transfer that its port no longer shows, and the reset discards it. In ``csr`` such a transfer can be a CTRL write, and ENABLE then holds the written value until the reset returns it to 1. The synchronizer flip-flops are not in the scan chains.
 

@@ -39,7 +39,7 @@ Release 3.1 (commit b60c41a) is the released block. `make signoff` gave `SIGNOFF
 
 Open:
 
-- The macros' 40 ps clock lead is met for 5 of the 24 macros only. A macro gate takes about 51 ps into its macro's pin at SS, against 45 ps for release 2.0's buffer, and the gates of window banks 4 to 6 and 12 to 14 stand 19 to 27 um from their pins, since the pin channels hold no rows. Four tree structures were tried (run cts-7). The chosen one gives 20.7 to 41.9 ps at the tree stage and 24.6 to 44.2 ps on extracted wires in release 3.1 (5.5 to 20.3 ps at FF; release 3.0: 12.6 to 44.2 ps at SS, with window banks 4 and 6 at -2.9 and -2.5 ps at FF). Setup and hold are met at both grades with it.
+- The macros' 40 ps clock lead is met for 5 of the 24 macros only. A macro gate takes about 51 ps into its macro's pin at SS, against 45 ps for release 2.0's buffer, and the gates of window banks 4 to 6 and 12 to 14 stand 20 to 28 um from their pins in release 3.1 (runs/route-6.rst), since the pin channels hold no rows. Four tree structures were tried (run cts-7). The chosen one gives 20.7 to 41.9 ps at the tree stage and 24.6 to 44.2 ps on extracted wires in release 3.1 (5.5 to 20.3 ps at FF; release 3.0: 12.6 to 44.2 ps at SS, with window banks 4 and 6 at -2.9 and -2.5 ps at FF). Setup and hold are met at both grades with it.
 - The rank side's higher clock duty at small units (design review, P4) is not exercised by the workload, which holds only 64 x 64 units. By arithmetic it would add about 3 mW at 833 ps (run power-2).
 - In the four-state check, 46 of `window_read`'s registers take unknown values for about six cycles from about 18 cycles after a unit starts on an idle core, with or without a reset race, while the blend beats stay equal to the case set (run xcheck-race-1). The cause was not traced, and the check's watch on the core ends 10 edges after the race for that reason.
 - Static IR drop rose from 0.85% to 1.34% at 833 ps with the new placement (estimates, against 2.5%); the cause was not looked into.
